@@ -1,0 +1,571 @@
+..
+   ==========================================================================
+   plan.rst : Tumut-CMD specification, floorplan and clocking
+   ==========================================================================
+
+=================================
+Tumut-CMD chroma intra mode decision
+=================================
+
+1. Overview
+===========
+
+Tumut-CMD chooses the chroma intra mode of one H.266 coding block. A job
+carries one 4:2:0 chroma block of N x N samples (N = 4, 8, 16 or 32, 10-bit),
+its neighbours and its co-located reconstructed luma. The block evaluates
+eleven candidates for the Cb and Cr planes together and sends the best three,
+with their costs and residual codings, on a valid-only result stream.
+
+The block is an ASAP7 hard macro clocked at 1.0 GHz (``clk``). A 400 MHz
+fabric clock (``hclk``) runs the AHB-Lite register slave. The block holds
+eight single-port SRAM macros and is planned at about 50,000 standard cells.
+Two levels are signed off: the block ``tumut_cmd`` and the four-high abutted
+column ``tumut_column``.
+
+Ports, registers and result fields are tabulated in the interface document
+(Tumut-CMD interface). This document defines the function, the arithmetic,
+the schedule, the floorplan and the clocking. The Python reference model in
+``model/`` follows it bit for bit.
+
+Throughout, ``>>`` is an arithmetic right shift (floor), ``Clip1(v)`` is
+``min(max(v, 0), 1023)``, ``Log2`` is the base-2 logarithm of a power of two,
+and ``FloorLog2(v)`` is the position of the leading one of ``v > 0``.
+
+2. Jobs
+=======
+
+2.1 Beat sequence
+-----------------
+
+A job is a sequence of 128-bit beats on the job stream, in this order:
+
+=================  ==================  ======================================
+Section            Beats               Content of one beat
+=================  ==================  ======================================
+header             1                   job parameters, bit 127 set
+neighbours         4N + 1              one neighbour position
+originals          N*N/4               Cb and Cr at four positions of a row
+luma               N*N/2               a 4 x 2 tile of reconstructed luma
+=================  ==================  ======================================
+
+For N = 16 a job is 1 + 65 + 64 + 128 = 258 beats. Every sample travels in a
+16-bit container whose six upper bits are zero. Bit 127 of a beat is therefore
+set only in a header.
+
+2.2 Header beat
+---------------
+
+The header fields are listed below. Bits not listed are ignored.
+
+=========  ===========  ===================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================
+1:0        size         0: N = 4, 1: N = 8, 2: N = 16, 3: N = 32
+8:2        luma_mode    intra mode of the co-located luma block, 0 to 66
+24:9       lambda       Lagrange multiplier, unsigned, 8 fractional bits
+30:25      tag          returned with the result
+37:31      avail_top    available top neighbour positions: 0, or N to 2N
+44:38      avail_left   available left neighbour positions: 0, or N to 2N
+45         ctu_top      the block's top edge is a CTU top edge
+127        marker       1
+=========  ===========  ===================================================
+
+A ``luma_mode`` above 66, or an availability count between 1 and N - 1 or
+above 2N, is reserved. The results of such a job are not specified, but the
+block keeps its schedule and its framing.
+
+2.3 Neighbour beats
+-------------------
+
+Neighbour beat k carries one position of the reference lines:
+
+* k = 0: the corner, chroma position (-1, -1);
+* k = 1 to 2N: top position x = k - 1, chroma position (x, -1);
+* k = 2N + 1 to 4N: left position y = k - 2N - 1, chroma position (-1, y).
+
+Each beat holds the position's Cb and Cr and the six luma samples of its
+six-tap window. For chroma position (x, y) the window rows are
+r0 = 2y and r1 = 2y + 1 and the columns are 2x - 1, 2x and 2x + 1.
+
+=========  ======  ============================
+Bits       Name    Sample
+=========  ======  ============================
+15:0       cb      Cb(x, y)
+31:16      cr      Cr(x, y)
+47:32      w0      Y(2x - 1, r0)
+63:48      w1      Y(2x, r0)
+79:64      w2      Y(2x + 1, r0)
+95:80      w3      Y(2x - 1, r1)
+111:96     w4      Y(2x, r1)
+127:112    w5      Y(2x + 1, r1)
+=========  ======  ============================
+
+The source substitutes unavailable Cb and Cr samples as H.266 does for
+intra reference samples (H.266, clause 8.4.5.2.8, reference sample
+substitution process), so the reference lines are always complete. The luma of
+the corner beat is not used.
+
+2.4 Original beats
+------------------
+
+Original beat b carries row y = b / (N/4) (integer division) and columns
+x0 .. x0 + 3 with x0 = 4 (b mod N/4), in raster order:
+
+=========  ========================
+Bits       Sample
+=========  ========================
+63:0       Cb(x0 + i, y) at 16i
+127:64     Cr(x0 + i, y) at 64 + 16i
+=========  ========================
+
+2.5 Luma beats
+--------------
+
+Luma beat b carries the luma tile of rows 2j and 2j + 1 and columns
+4i .. 4i + 3, with j = b / (N/2) and i = b mod (N/2), in raster order of the
+tiles. Bits 16c + 15 : 16c hold Y(4i + c, 2j) and bits 64 + 16c + 15 : 64 + 16c
+hold Y(4i + c, 2j + 1), for c = 0 to 3.
+
+2.6 Stream rules
+----------------
+
+A beat moves on a rising edge of ``clk`` at which ``job_valid`` and
+``job_ready`` are both high. ``job_data`` must be stable while ``job_valid``
+is high and ``job_ready`` is low. The block counts beats and knows each job's
+length from its header. Bit 127 is examined only where a header is expected.
+A beat that arrives where a header is expected without bit 127 is accepted and
+dropped. This is also how the input finds the next job after a compute reset
+(section 9.2).
+
+3. Candidates
+=============
+
+The eleven candidates are evaluated in index order for every job.
+
+=====  =====================  =========================================
+Index  Candidate              Prediction
+=====  =====================  =========================================
+0      planar                 H.266 mode 0, or mode 66 (see below)
+1      vertical               H.266 mode 50, or mode 66
+2      horizontal             H.266 mode 18, or mode 66
+3      DC                     H.266 mode 1, or mode 66
+4      derived mode (DM)      H.266 mode ``luma_mode``
+5      LM (left and top)      H.266 mode 81, one model
+6      LM left                H.266 mode 82, one model
+7      LM top                 H.266 mode 83, one model
+8      MM (left and top)      two models on the sample set of mode 81
+9      MM left                two models on the sample set of mode 82
+10     MM top                 two models on the sample set of mode 83
+=====  =====================  =========================================
+
+As in H.266 (clause 8.4.3, derivation process for chroma intra prediction
+mode), the one of candidates 0 to 3 whose mode equals ``luma_mode`` uses
+mode 66 instead, so the derived mode never duplicates another candidate.
+
+A candidate is available unless it is one of these cases:
+
+* candidates 5 and 8 when ``avail_top`` and ``avail_left`` are both 0;
+* candidates 6 and 9 when ``avail_left`` is 0;
+* candidates 7 and 10 when ``avail_top`` is 0.
+
+A candidate that is unavailable or masked by ``CAND_MASK`` keeps its slot in
+the schedule and is left out of the ranking.
+
+4. Prediction
+=============
+
+4.1 Reference lines
+-------------------
+
+For each plane the references are ``p(x, -1)`` for x = -1 .. 2N - 1 and
+``p(-1, y)`` for y = 0 .. 2N - 1, taken from the neighbour beats. No reference
+smoothing is applied, since H.266 filters chroma references in no intra mode.
+
+Angular modes use two arrays in H.266's notation, for a block processed in its
+own orientation (vertical modes, 34 to 66) or transposed (horizontal modes, 2
+to 33):
+
+* main: ``refMain[k] = p(k - 1, -1)`` for vertical modes and
+  ``p(-1, k - 1)`` for horizontal modes, k = 0 .. 2N;
+* side: ``refSide[k] = p(-1, k - 1)`` for vertical modes and
+  ``p(k - 1, -1)`` for horizontal modes, k = 0 .. 2N.
+
+4.2 Planar, DC, horizontal and vertical
+---------------------------------------
+
+These follow H.266 clauses 8.4.5.2.11 (planar), 8.4.5.2.12 (DC) and
+8.4.5.2.13 (angular, modes 18 and 50) for a square chroma block, with
+n = Log2(N)::
+
+    planar:  predV = ((N-1-y) p(x,-1) + (y+1) p(-1,N)) << n
+             predH = ((N-1-x) p(-1,y) + (x+1) p(N,-1)) << n
+             pred  = (predV + predH + N*N) >> (2n + 1)
+    DC:      dc    = (sum over i = 0..N-1 of p(i,-1) + p(-1,i) + N) >> (n + 1)
+    H (18):  pred  = p(-1, y)
+    V (50):  pred  = p(x, -1)
+
+The position-dependent filter then applies, with s = (2n - 2) >> 2 (0, 1, 1
+and 2 for N = 4, 8, 16 and 32), wT = 32 >> ((2y) >> s) and
+wL = 32 >> ((2x) >> s), where a shift by 6 or more gives 0::
+
+    planar, DC:  pred' = pred + ((wL (p(-1,y) - pred) + wT (p(x,-1) - pred) + 32) >> 6)
+    V (50):      pred' = Clip1(pred + ((wL (p(-1,y) - p(-1,-1)) + 32) >> 6))
+    H (18):      pred' = Clip1(pred + ((wT (p(x,-1) - p(-1,-1)) + 32) >> 6))
+
+4.3 Angular modes
+-----------------
+
+Modes 2 to 66 other than 18 and 50 follow H.266 clause 8.4.5.2.13 for
+chroma. ``intraPredAngle`` comes from H.266 Table 25 (modes 2 to 66); for a
+horizontal mode the block is predicted transposed (x and y exchanged, main and
+side arrays as in 4.1) and the result transposed back. With A the angle of the
+mode, in the block's own orientation (lane x, row y)::
+
+    pos    = (y + 1) A
+    i      = pos >> 5
+    f      = pos & 31
+    pred   = ((32 - f) refMain[x + i + 1] + f refMain[x + i + 2] + 16) >> 5
+
+For A < 0 the main array is extended to negative indices from the side array,
+``refMain[k] = refSide[min((-k invA + 256) >> 9, N)]`` for k = -N .. -1, with
+invA the inverse angle ``Round(16384 / |A|)`` of H.266 (512, 565, 630, 712,
+819, 910, 1024, 1170, 1365, 1638, 2048, 2731, 4096, 5461, 8192 and 16384 for
+|A| = 32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2 and 1). Where f is
+0, ``refMain[x + i + 2]`` has weight 0 and its value does not matter.
+
+The position-dependent filter applies to modes with A > 0 whose scale
+``sA = min(2, n - (FloorLog2(3 invA - 2) - 8))`` is 0 or more. For
+x < min(3 << sA, N)::
+
+    wL    = 32 >> ((2x) >> sA)
+    left  = refSide[y + (((x + 1) invA + 256) >> 9) + 1]
+    pred' = pred + ((wL (left - pred) + 32) >> 6)
+
+Modes with A <= 0 other than 18 and 50 are not filtered.
+
+4.4 Downsampled luma
+--------------------
+
+The block's luma is downsampled with the H.266 six-tap filter (clause
+8.4.5.2.14, cross-component prediction, ``sps_chroma_vertical_collocated_flag``
+equal to 0)::
+
+    dsY(x, y) = (Y(2x-1,2y) + 2 Y(2x,2y) + Y(2x+1,2y)
+               + Y(2x-1,2y+1) + 2 Y(2x,2y+1) + Y(2x+1,2y+1) + 4) >> 3
+
+Column -1 of the block's luma is ``w2`` and ``w5`` of left neighbour beat y
+(rows 2y and 2y + 1). When ``avail_left`` is 0, column -1 is replaced by
+column 0, as H.266 pads the luma array when the left neighbours are absent.
+
+Each neighbour position other than the corner gets a downsampled luma value
+``nY`` from its beat's window::
+
+    nY = (w0 + 2 w1 + w2 + w3 + 2 w4 + w5 + 4) >> 3
+
+For top positions of a block whose ``ctu_top`` is 1, only the row above is
+used::
+
+    nY = (w3 + 2 w4 + w5 + 2) >> 2
+
+When ``avail_left`` is 0, the window of top position 0 takes ``w1`` for ``w0``
+and ``w4`` for ``w3``.
+
+4.5 Linear models (candidates 5 to 7)
+-------------------------------------
+
+The sample counts and positions follow H.266 clause 8.4.5.2.14 for a square
+N x N block. With T = ``avail_top`` and L = ``avail_left``:
+
+============  =====================  =====================
+Candidate     top count nT           left count nL
+============  =====================  =====================
+5 (LT)        N if T > 0, else 0     N if L > 0, else 0
+6 (L)         0                      L
+7 (T)         T                      0
+============  =====================  =====================
+
+``q`` is 0 for candidate 5 when nT and nL are both non-zero, and 1 otherwise.
+For each side with count nS > 0, ``cnt = min(nS, 2 << q)`` positions are
+picked at ``start + i step``, i = 0 .. cnt - 1, with ``start = nS >> (2 + q)``
+and ``step = max(1, nS >> (1 + q))``. The picked top positions come first and
+the left ones after them, giving four points P0 .. P3 with luma ``nY`` and
+chroma C (Cb or Cr, one model per plane).
+
+The points are grouped and sorted as H.266 does::
+
+    minIdx = [0, 2], maxIdx = [1, 3]
+    if Y[minIdx[0]] > Y[minIdx[1]]: swap(minIdx[0], minIdx[1])
+    if Y[maxIdx[0]] > Y[maxIdx[1]]: swap(maxIdx[0], maxIdx[1])
+    if Y[minIdx[0]] > Y[maxIdx[1]]: swap(minIdx, maxIdx)
+    if Y[minIdx[1]] > Y[maxIdx[0]]: swap(minIdx[1], maxIdx[0])
+    maxY = (Y[maxIdx[0]] + Y[maxIdx[1]] + 1) >> 1,  maxC likewise
+    minY = (Y[minIdx[0]] + Y[minIdx[1]] + 1) >> 1,  minC likewise
+
+The model (a, k, b) comes from the slope derivation of section 4.7, and the
+prediction is ``Clip1(((dsY(x, y) a) >> k) + b)``.
+
+4.6 Two-model variants (candidates 8 to 10)
+-------------------------------------------
+
+Candidates 8, 9 and 10 use every neighbour position of the sets of
+candidates 5, 6 and 7: top positions 0 .. nT - 1 in order, then left
+positions 0 .. nL - 1. With cnt = nT + nL samples::
+
+    mean = floor(sum of nY / cnt)          (exact integer division)
+    class 0: samples with nY <= mean
+    class 1: samples with nY >  mean
+
+In each class the minimum is the first sample in set order with the smallest
+``nY`` and the maximum the first with the largest. Their luma and chroma give
+minY, minC, maxY and maxC, and section 4.7 gives the class model. When class 1
+is empty it takes class 0's model. The prediction of position (x, y) uses
+class 0's model if ``dsY(x, y) <= mean`` and class 1's otherwise.
+
+4.7 Slope derivation
+--------------------
+
+This is the divide of H.266 clause 8.4.5.2.14, by leading-one normalization
+and the 16-entry reciprocal table ``DivSig = {0, 7, 6, 5, 5, 4, 4, 3, 3, 2,
+2, 1, 1, 1, 1, 0}``::
+
+    diff = maxY - minY
+    if diff == 0:  a = 0, k = 0, b = minC
+    else:
+        diffC = maxC - minC
+        x     = FloorLog2(diff)
+        norm  = ((diff << 4) >> x) & 15
+        x     = x + (norm != 0)
+        y     = FloorLog2(|diffC|) + 1 if diffC != 0 else 0
+        a     = (diffC (DivSig[norm] | 8) + ((1 << y) >> 1)) >> y
+        k     = 3 + x - y
+        if k < 1:  k = 1,  a = 0 if a == 0 else (15 if a > 0 else -15)
+        b     = minC - ((a minY) >> k)
+
+``a`` lies in -15 .. 15, ``k`` in 0 .. 13 and ``b`` in -7,672 .. 8,696.
+
+5. Cost
+=======
+
+5.1 Residuals
+-------------
+
+For each position, ``rCb = Cb - predCb`` and ``rCr = Cr - predCr``. With the
+joint sign s (+1, or -1 when ``JOINT_CTRL.sign`` is 1), three joint residuals
+are formed::
+
+    d1 = rCr - ((s rCb) >> 1)
+    d2 = rCr -  s rCb
+    d3 = rCb - ((s rCr) >> 1)
+
+5.2 SATD
+--------
+
+Each of the five residual planes (rCb, rCr, d1, d2, d3) is cut into 4 x 4
+blocks in raster order. For a block R with the 4 x 4 Hadamard matrix
+H = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]::
+
+    T       = H R H^T
+    satd4   = (sum of |T[i][j]| + 1) >> 1
+    S[plane] = min(sum of satd4 over the block's 4 x 4 blocks, 2^24 - 1)
+
+5.3 Residual codings and cost
+-----------------------------
+
+Four residual codings are scored for each candidate c:
+
+======  ==================  =========================
+Coding  Name                Distortion D[j]
+======  ==================  =========================
+0       separate            S[rCb] + S[rCr]
+1       joint, Cr half      S[rCb] + S[d1]
+2       joint, Cr full      S[rCb] + S[d2]
+3       joint, Cb half      S[rCr] + S[d3]
+======  ==================  =========================
+
+With ``MODE_BITS[c]`` and ``CODING_BITS[j]`` from the configuration::
+
+    bits[c][j] = MODE_BITS[c] + CODING_BITS[j]
+    cost[c][j] = min(D[j] + ((lambda bits[c][j]) >> 8), 2^24 - 1)
+
+``D[j]`` itself saturates at 2^24 - 1 before the rate is added. The
+candidate's cost is the least ``cost[c][j]``, and its coding the lowest j that
+gives it.
+
+6. Ranking and result
+=====================
+
+Candidates that are available and not masked are ranked by cost, lowest
+first. Equal costs rank by candidate index, lowest first. The result carries
+the first three. Where fewer than three candidates take part, the missing
+entries read index 15, coding 0 and cost ``0xFFFFFF``.
+
+One result leaves for every job, on ``res_valid`` and ``res_data``, exactly
+L(N) cycles after the job's last luma beat (section 8.3). Its fields are
+tabulated in the interface document.
+
+7. Configuration
+================
+
+The configuration (``CAND_MASK``, ``JOINT_CTRL``, ``MODE_BITS0`` to
+``MODE_BITS2`` and ``CODING_BITS``) is written over AHB-Lite in the ``hclk``
+domain and copied into the ``clk`` domain as a whole. A job uses the copy in
+effect in the cycle its header is accepted, for its whole life. The copy, the
+handshake that carries it and the status path are specified in section 9.
+
+8. Schedule
+===========
+
+8.1 Memories
+------------
+
+All eight memories are single-port ASAP7 fakeram macros behind wrappers. Each
+set exists twice and the bank of a job is its parity: the first job accepted
+after ``rst_n`` uses bank 0, the next bank 1, and so on.
+
+=====================  ================  ===============================  ==========================
+Instance               Macro             Content of one job               Word
+=====================  ================  ===============================  ==========================
+``u_orig_ram[q]``      fakeram_256x128   originals, 4 positions a word    the original beat as sent
+``u_dsy_ram[q]``       fakeram_256x64    downsampled luma                 dsY(x0 + i, y) at 16i
+``u_nbr_line_ram[q]``  fakeram7_128x64   reference lines and column -1    see below
+``u_nbr_cclm_ram[q]``  fakeram7_128x64   nY, Cb, Cr per neighbour         nY, Cb, Cr at 0, 16, 32
+=====================  ================  ===============================  ==========================
+
+The original and downsampled-luma words of row y and columns x0 .. x0 + 3 lie
+at address ``4 ((y / 4)(N / 4) + x0 / 4) + (y mod 4)``, so the four rows of a
+4 x 4 block are consecutive words and the blocks follow in raster order.
+
+``u_nbr_line_ram`` holds the corner at address 0 (Cb, Cr at bits 15:0 and
+31:16), top positions 2m and 2m + 1 at address 1 + m (Cb(2m), Cr(2m),
+Cb(2m + 1), Cr(2m + 1)), and left position y at address 64 + y (Cb, Cr,
+Y(-1, 2y), Y(-1, 2y + 1)). ``u_nbr_cclm_ram`` holds top position x at address
+x and left position y at address 64 + y. The fakerams have no write mask, so
+every word is written whole, and no macro is both read and written by
+different units in one phase.
+
+8.2 Acceptance rules
+--------------------
+
+The job stream is held off (``job_ready`` low) by these rules, which keep
+each memory with one client in every phase:
+
+1. A job's header is accepted once the job two before it has made its last
+   memory read.
+2. A job's first luma beat is accepted once the engine has issued the last
+   row of the previous job and the reference register file holds this job's
+   lines.
+3. Neighbour, original and later luma beats are accepted as they come, except
+   for short holds of the input pipeline.
+
+The engine runs one job at a time. Up to three jobs can be inside the block:
+one loading, one in the engine and one leaving the cost pipeline. Each job's
+context (tag, size, luma mode, lambda, availability and the configuration
+copy) is taken with its header and travels down the pipeline with its data.
+
+8.3 Engine and latency
+----------------------
+
+A candidate streams its 4 x 4 blocks in raster order, one row of four
+positions a cycle (``LANES`` = 4), so it takes N*N/4 cycles. Candidates 0 to 4
+start one cycle after the job's first luma beat is accepted, and follow one
+another with no gap. ``cclm_params`` derives the eighteen model parameter sets
+of candidates 5 to 10 (three one-model sets and six two-model sets, for each
+plane) while the luma arrives. Candidates 5 to 10 start exactly D(N) cycles
+after the last luma beat is accepted, and the result leaves 15 cycles after
+the last row of candidate 10 is read. If the last luma beat is accepted at
+rising edge E, ``res_valid`` is high at edge E + L(N) and at no other edge of
+that job.
+
+===  ======  =======  ===================================
+N    D(N)    L(N)     Engine cycles of one job (11 N*N/4)
+===  ======  =======  ===================================
+4    72      110      44
+8    72      182      176
+16   196     594      704
+32   772     2,322    2,816
+===  ======  =======  ===================================
+
+D(N) is the larger of 3N*N/4 + 4 cycles, which lets candidates 0 to 4 finish
+when the luma arrives at full rate, and 72 cycles, which covers the parameter
+derivation of a small job. L(N) = D(N) + 6 N*N/4 + 14. The schedule depends
+only on N, never on data, masks or availability.
+
+At N = 16, back-to-back jobs are limited by the engine: 704 cycles of
+candidates and a few cycles to change jobs. The sustained limit is 760 cycles
+a job.
+
+9. Clocks and resets
+====================
+
+9.1 Clock domains
+-----------------
+
+``clk`` (1.0 GHz) runs the job input, the engine, the memories and the result
+output. ``hclk`` (400 MHz) runs the AHB-Lite slave and the configuration
+registers. The clocks are asynchronous. The AHB-Lite request passes through the
+block from the south pins to the north pins without a register, and the
+select advances by one position (``ahb_out_sel = {ahb_in_sel[0],
+ahb_in_sel[3:1]}``), so that each of four stacked instances sees its own HSEL
+on ``ahb_in_sel[0]``.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
+is synchronized in its own domain (asynchronous assertion, release after two
+edges) and also, through a two-flop synchronizer, into the other domain, so
+that each side of a crossing sees the other's reset. All other registers reset
+synchronously.
+
+A compute reset (``rst_n`` alone) drops every job inside the block, holds
+``job_ready`` and ``res_valid`` low, and returns the bank parity to 0. The
+AHB-Lite slave keeps working. When the reset ends, the configuration is sent
+again from the registers, and ``job_ready`` rises once the copy has arrived.
+The input then accepts and drops beats until a header arrives (section 2.6),
+so a source that kept sending during the reset is picked up at its next job.
+
+A fabric reset (``hresetn`` alone) returns the registers to their defaults.
+While the fabric domain is in reset, and until its synchronizer releases,
+every AHB-Lite transfer addressed to the block ends with a two-cycle ERROR
+response from a small response machine that has no reset. Jobs keep flowing.
+When the reset ends, the defaults are sent to the ``clk`` domain, and they
+apply from the next header accepted after they arrive.
+
+9.3 Configuration crossing
+--------------------------
+
+The configuration crosses from ``hclk`` to ``clk`` through a holding
+register with no reset and a four-phase request and acknowledge:
+
+1. The ``hclk`` side loads the holding register from the configuration
+   registers only while no transfer is outstanding (request and synchronized
+   acknowledge both low) and the ``clk`` domain is out of reset as seen
+   through its synchronizer. One ``hclk`` cycle later it raises the request.
+2. The ``clk`` side sees the request through a two-flop synchronizer, loads
+   its copy from the holding register, and raises the acknowledge.
+3. The ``hclk`` side drops the request on the synchronized acknowledge, and
+   the ``clk`` side drops the acknowledge on the synchronized request.
+
+The holding register changes only between transfers, and a load that has
+started always reads stable data, even when ``hresetn`` falls while the
+request is in flight. The request is dropped while either domain is in reset,
+and the acknowledge likewise. The ``hclk`` side marks the configuration for
+sending after every register write and after either reset ends.
+``STATUS.cfg_pending`` is high from a write until the copy of that write has
+been acknowledged. The data bits are bounded to 1.0 ns, well inside the
+two-flop request path.
+
+Status (the job counters) crosses from ``clk`` to ``hclk`` by the same
+scheme in the other direction, with its own holding register, continuously.
+The compute domain's reset state is read from the synchronizer of ``rst_n``
+in ``hclk``, not through the handshake.
+
+9.4 Test
+--------
+
+The modes are ``func`` and ``shift`` (100 MHz on both clock ports). Every
+flip-flop except the reset synchronizers is on one of eight scan chains:
+chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. Clock gates (the
+kit's integrated clock gate) sit on the reference register file, the parameter
+sets, the SATD row buffers and the predictor lanes, with their test enable on
+``scan_en``. Memory enables are forced off while ``scan_en`` is high.
