@@ -5,10 +5,13 @@
 package tumut_pkg;
 
   // Sizing
+  // Not every unit uses every size, so unit lint runs waive unused ones.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int LANES       = 4;
   localparam int SAMPLE_BITS = 10;
   localparam int COST_BITS   = 24;
   localparam int CANDIDATES  = 11;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Configuration copied from the fabric domain
   typedef struct packed {
