@@ -6,7 +6,7 @@ import random
 import unittest
 
 from model.block import CAND_MASK, ID, JOINT_CTRL, MODE_BITS0, RESET_VALUES, Config, delay, latency, run_job
-from model.cclm import available, extreme_models, model_sets, picked_positions, sample_set, slope
+from model.cclm import DIV_SIG, available, extreme_models, four_point_models, model_sets, picked_positions, sample_set, slope
 from model.cost import COST_MAX, candidate_cost, residual_streams, satd4, stream_satd
 from model.downsample import downsample_block, neighbour_luma
 from model.job import Job, job_beats, job_length, pack_header, parse_header, parse_job
@@ -140,6 +140,11 @@ class PredictTests(unittest.TestCase):
         pred = predict_intra(50, 0, [1020] * 8, [1000] * 8, 4)
         self.assertEqual(pred[0], [1023, 1023, 1023, 1020])
 
+    def test_vertical_gradient_weights(self):
+        # N = 8, s = 1: wL = 32, 16, 8, 4, 2, 1, 0, 0 on left - corner = 1000
+        pred = predict_intra(50, 0, [0] * 16, [1000] * 16, 8)
+        self.assertEqual(pred[5], [500, 250, 125, 63, 31, 16, 0, 0])
+
     def test_dc(self):
         # Sum 4 * 100 + 4 * 300 + 4 = 1604, >> 3 gives 200
         pred = predict_intra(1, 0, [100] * 8, [300] * 8, 4)
@@ -231,10 +236,10 @@ class DownsampleTests(unittest.TestCase):
 
     def test_ctu_top(self):
         job = flat_job(4, 0)
-        job.neighbour_window[1 + 2] = [1000, 1000, 1000, 8, 16, 24]
+        job.neighbour_window[1 + 2] = [1000, 1000, 1000, 10, 16, 24]
         self.assertEqual(neighbour_luma(job)[0][2], 508)
         job.ctu_top = 1
-        self.assertEqual(neighbour_luma(job)[0][2], 16)
+        self.assertEqual(neighbour_luma(job)[0][2], 17)
 
     def test_top_corner_window(self):
         job = flat_job(4, 0)
@@ -259,8 +264,16 @@ class CclmTests(unittest.TestCase):
         self.assertEqual(slope(10, 11, 0, 1000), (15, 1, -75))
         self.assertEqual(slope(10, 11, 1000, 0), (-15, 1, 1075))
         self.assertEqual(slope(400, 400, 321, 900), (0, 0, 321))
+        # diff 20: x 4, norm 4, x 5; diffC 100: y 7; a = (100 * 13 + 64) >> 7 = 10, k 1
+        self.assertEqual(slope(0, 20, 0, 100), (10, 1, 0))
         # diff 256, diffC 256: a 4, k 2, so the model is the identity
         self.assertEqual(slope(100, 356, 100, 356), (4, 2, 0))
+
+    def test_reciprocal_table(self):
+        # DivSig | 8 is 256 / (16 + norm) rounded, the reciprocal of 1 + norm / 16 in 3 fraction bits
+        self.assertEqual(DIV_SIG[0], 0)
+        for norm in range(1, 16):
+            self.assertEqual(DIV_SIG[norm] | 8, round(256 / (16 + norm)), f"norm {norm}")
 
     def test_slope_ranges(self):
         rng = random.Random(9)
@@ -308,6 +321,28 @@ class CclmTests(unittest.TestCase):
         for mean, cb_low, cb_high, _, _ in model_sets(job):
             for a, k, b in (cb_low, cb_high):
                 self.assertLessEqual(abs(((512 * a) >> k) + b - 512), 40)
+
+    def test_four_point_groups(self):
+        # Y 10, 40, 20, 30: maxima swap, so min = (10 + 20 + 1) >> 1 = 15 and max = 35
+        points = [(10, 20, 100), (40, 80, 100), (20, 40, 100), (30, 60, 100)]
+        self.assertEqual(four_point_models(points), [(8, 2, 0), (0, 8, 100)])
+        # Y 50, 10, 60, 20: the groups swap, so min = 15 and max = 55
+        points = [(50, 100, 0), (10, 20, 0), (60, 120, 0), (20, 40, 0)]
+        self.assertEqual(four_point_models(points)[0], slope(15, 55, 30, 110))
+
+    def test_two_model_classes(self):
+        job = flat_job(4, 0, avail_top=4, avail_left=4)
+        luma = [100, 200, 300, 400, 100, 250, 250, 400]
+        positions = [1, 2, 3, 4, 9, 10, 11, 12]
+        for value, cb, position in zip(luma, range(11, 19), positions):
+            job.neighbour_window[position] = [value] * 6
+            job.neighbour_cb[position], job.neighbour_cr[position] = cb, cb + 100
+        sets = model_sets(job)
+        # Mean 2000 / 8 = 250; class 0 from t0 (100) to l1 (250), class 1 from t2 (300) to t3 (400)
+        self.assertEqual(sets[3], (250, slope(100, 250, 11, 16), slope(300, 400, 13, 14),
+                                   slope(100, 250, 111, 116), slope(300, 400, 113, 114)))
+        # Left only: mean 250, class 1 holds l3 alone
+        self.assertEqual(sets[4][:3], (250, slope(100, 250, 15, 16), (0, 0, 18)))
 
     def test_first_extremes(self):
         samples = [(5, 10, 20), (5, 30, 40), (3, 50, 60), (3, 70, 80)]
