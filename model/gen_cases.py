@@ -13,6 +13,7 @@ if __package__ in (None, ""):
 
 from model.block import CAND_MASK, CODING_BITS, ID, JOINT_CTRL, MODE_BITS0, MODE_BITS1, MODE_BITS2, STATUS
 from model.job import Job
+from model.predict import ANGLE
 from model.stimulus import write_case
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -29,8 +30,8 @@ def clip(value):
 class Scene:
     """Luma and chroma of the picture area around one block, in block coordinates."""
 
-    def __init__(self, rng, n, kind, level=512):
-        self.rng, self.n, self.kind = rng, n, kind
+    def __init__(self, rng, n, kind, level=512, mode=None):
+        self.rng, self.n, self.kind, self.mode = rng, n, kind, mode
         luma_columns, luma_rows = range(-4, 4 * n), range(-2, 4 * n)
         chroma_range = range(-1, 2 * n)
 
@@ -38,12 +39,13 @@ class Scene:
         shape = self.luma_shape(level)
         self.luma = {(x, y): shape(x, y) for y in luma_rows for x in luma_columns}
 
-        # Chroma from co-located luma
+        # Chroma, mostly from co-located luma
         self.cb, self.cr = {}, {}
         for plane in (self.cb, self.cr):
             maps = [self.chroma_map() for _ in range(2)]
-            noise = 0 if kind in ("flat", "column") else rng.choice((2, 4, 8))
-            gradient = (rng.uniform(-4, 4), rng.uniform(-4, 4)) if kind != "flat" else (0, 0)
+            noise = 0 if kind in ("flat", "column", "bands") else rng.choice((2, 4, 8))
+            gradient = (0, 0) if kind in ("flat", "bands") else (rng.uniform(-4, 4), rng.uniform(-4, 4))
+            texture = self.texture() if kind == "directional" else None
             for y in chroma_range:
                 for x in chroma_range:
                     mean = (self.luma[2 * x, 2 * y] + self.luma[2 * x + 1, 2 * y]
@@ -52,6 +54,8 @@ class Scene:
                         plane[x, y] = rng.randrange(1024)
                     elif kind == "flat":
                         plane[x, y] = level
+                    elif texture:
+                        plane[x, y] = clip(texture(x, y) + rng.gauss(0, noise))
                     else:
                         alpha, beta = maps[self.region(2 * x, 2 * y)]
                         shade = gradient[0] * x + gradient[1] * y
@@ -64,13 +68,16 @@ class Scene:
             return lambda x, y: level
         if kind == "noise":
             return lambda x, y: rng.randrange(1024)
+        if kind == "bands":
+            levels = rng.sample((200, 300, 400, 500, 600), 3)
+            return lambda x, y: levels[(y // 2) % 3]
 
         base = rng.uniform(250, 750)
         slope_x, slope_y = rng.uniform(-6, 6) / n, rng.uniform(-6, 6) / n
         angle = rng.uniform(0, math.pi)
         period = rng.uniform(5, 3 * n)
         amplitude = {"smooth": rng.uniform(10, 80), "stripes": rng.uniform(150, 400),
-                     "regions": rng.uniform(5, 30), "column": 20}[kind]
+                     "regions": rng.uniform(5, 30), "column": 20, "directional": 10}[kind]
         direction = (math.cos(angle), math.sin(angle))
         self.edge = (rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(0.5, 1.5) * n)
         step = (1 if base < 512 else -1) * rng.uniform(150, 350)
@@ -84,6 +91,19 @@ class Scene:
                 value = 1023 if (y // 2) % 2 else 0
             return clip(value + rng.gauss(0, 3))
         return shape
+
+    def texture(self):
+        """Chroma ridges along the prediction direction of the scene's mode, unrelated to luma."""
+        rng = self.rng
+        angle = ANGLE.get(self.mode, 0) / 32
+        vertical = self.mode is None or self.mode >= 34
+        period = rng.uniform(3, 12)
+        base, amplitude, phase = rng.uniform(300, 700), rng.uniform(60, 200), rng.uniform(0, 2 * math.pi)
+
+        def ridge(x, y):
+            along = x + angle * (y + 1) if vertical else y + angle * (x + 1)
+            return base + amplitude * math.sin(2 * math.pi * along / period + phase)
+        return ridge
 
     def region(self, x, y):
         if self.kind != "regions":
@@ -115,7 +135,7 @@ def substitute(values, flags):
 
 def make_job(rng, n, luma_mode, lambda_, tag, avail_top, avail_left, ctu_top=0,
              kind="smooth", level=512, original=None):
-    scene = Scene(rng, n, kind, level)
+    scene = Scene(rng, n, kind, level, luma_mode)
     luma = scene.luma
 
     def garbage():
@@ -207,9 +227,9 @@ def case_mix():
     availability = ["full", "random", "no_top", "random", "full", "none", "no_left", "random",
                     "random", "no_left", "full", "random", "no_top", "none", "random", "full",
                     "random", "random", "no_left", "random", "full", "random", "random", "no_top"]
-    kinds = ["smooth", "regions", "stripes", "smooth", "regions", "noise", "smooth", "stripes",
-             "regions", "smooth", "flat", "smooth", "stripes", "regions", "smooth", "flat",
-             "stripes", "smooth", "regions", "smooth", "smooth", "stripes", "regions", "smooth"]
+    kinds = ["smooth", "regions", "directional", "smooth", "regions", "noise", "directional", "stripes",
+             "regions", "directional", "flat", "smooth", "stripes", "regions", "directional", "flat",
+             "stripes", "directional", "regions", "smooth", "directional", "stripes", "regions", "directional"]
 
     # Special jobs
     specials = {
@@ -249,11 +269,13 @@ def case_mix():
 
 def case_workload():
     rng = random.Random(0x0D16)
+    modes = [66, 2, 58, 10, 0, 1, 18, 50, 34, 62, 6, 45, 22, 54]
+    kinds = ["directional", "directional", "smooth", "regions", "stripes"]
     items = []
-    for k in range(14):
+    for k, mode in enumerate(modes):
         top, left = random_availability(rng, 16, "full")
-        job = make_job(rng, 16, rng.randrange(67), rng.randrange(256, 4096), 40 + k, top, left,
-                       ctu_top=k % 3 == 0, kind=("smooth", "regions", "stripes")[k % 3])
+        job = make_job(rng, 16, mode, rng.randrange(256, 4096), 40 + k, top, left,
+                       ctu_top=k % 3 == 0, kind=kinds[k % 5])
         items.append(("job", job))
     return items
 
@@ -311,6 +333,22 @@ def case_edge():
         # Row two above unlike row one above
         ("job", job(16, 66, 3, 32, 16, kind="stripes", ctu_top=1)),
         ("job", job(8, 2, 4, 8, 13, kind="regions", ctu_top=1)),
+
+        # Top position 0 without its left luma
+        ("job", job(4, 60, 17, 4, 0, kind="regions")),
+        ("job", job(4, 10, 18, 7, 0, kind="smooth")),
+        ("job", job(8, 38, 19, 8, 0, kind="regions", ctu_top=1)),
+
+        # Filtered and projected angles along the content
+        ("job", job(4, 64, 22, 8, 8, kind="directional")),
+        ("job", job(8, 4, 23, 16, 16, kind="directional")),
+        ("job", job(16, 57, 24, 32, 32, kind="directional")),
+        ("job", job(8, 30, 25, 16, 16, kind="directional")),
+        ("job", job(16, 40, 26, 32, 32, kind="directional")),
+
+        # Luma levels equal to the two-model mean
+        ("job", job(8, 26, 20, 8, 12, kind="bands")),
+        ("job", job(16, 14, 21, 24, 24, kind="bands")),
 
         # Counts that are not multiples of four
         ("job", job(4, 7, 5, 5, 7, kind="regions")),
