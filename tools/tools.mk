@@ -1,0 +1,10 @@
+# ============================================================================
+# tools.mk : commands of the installed synthesis, layout and simulation tools
+# ============================================================================
+
+THREADS ?= 8
+
+SYNTHESIZE  = gatesyn tools/synth.tcl
+LAYOUT      = laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIMULATE    = poppy sim
+EQUIVALENCE = eqcheck
