@@ -100,8 +100,17 @@ def latency(n):
 # Job evaluation
 # ----------------------------------------------------------------------------
 
+def reserved(job):
+    """True for a header whose results the block leaves unspecified."""
+    def bad_count(count):
+        return 0 < count < job.n or count > 2 * job.n
+    return job.luma_mode > 66 or bad_count(job.avail_top) or bad_count(job.avail_left)
+
+
 def run_job(job, config=None):
     """(res_data, detail) of one job; detail lists every candidate, eligible or not."""
+    if reserved(job):
+        raise ValueError(f"job with tag {job.tag} has a reserved header, its result is not specified")
     config = config or Config()
     n = job.n
     modes = candidate_modes(job.luma_mode)

@@ -479,6 +479,12 @@ class BlockTests(unittest.TestCase):
         result = unpack_result(run_job(job, config)[0])[1]
         self.assertEqual([entry[0] for entry in result], [5, 6, 8])
 
+    def test_reserved_headers(self):
+        for fields in (dict(luma_mode=67), dict(avail_top=3), dict(avail_left=17), dict(avail_top=1)):
+            with self.assertRaises(ValueError):
+                run_job(flat_job(8, 100, **fields))
+        run_job(flat_job(8, 100, avail_top=0, avail_left=16))
+
     def test_job_matches_parts(self):
         rng = random.Random(12)
         job = random_job(rng, 8, luma_mode=50)
