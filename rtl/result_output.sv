@@ -19,9 +19,9 @@ module result_output (
     end
   end
 
-  // Data holds between results
+  // Data holds between results and changes only with a sent result
   always_ff @(posedge clk) begin
-    if (result_valid) begin
+    if (rst_n && result_valid) begin
       res_data <= result_data;
     end
   end
