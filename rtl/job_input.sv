@@ -74,6 +74,7 @@ module job_input
   logic [1:0]   held_after;
   logic         near_first_luma;
   logic         ready_next;
+  logic         ready;
 
   logic         expect_header;
   section_t     section;
@@ -91,7 +92,7 @@ module job_input
   assign held_after = holdings - {1'b0, take};
 
   always_ff @(posedge clk) begin
-    if (job_ready) begin
+    if (ready) begin
       pin_data <= job_data;
     end
   end
@@ -99,7 +100,7 @@ module job_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-    end else if (job_ready) begin
+    end else if (ready) begin
       pin_valid <= job_valid;
     end else begin
       pin_valid <= pin_valid & skid_valid & ~take;
@@ -139,7 +140,7 @@ module job_input
 
   always_comb begin
     ready_next = config_valid;
-    if (held_after > 2'd1 || (held_after == 2'd1 && job_ready)) begin
+    if (held_after > 2'd1 || (held_after == 2'd1 && ready)) begin
       ready_next = 1'b0;
     end
     if (near_first_luma && !(luma_allow && held_after == 2'd0)) begin
@@ -149,11 +150,14 @@ module job_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      job_ready <= ready_next;
+      ready <= ready_next;
     end
   end
+
+  // The reset asserts between edges, and no beat may be taken while it is low
+  assign job_ready = ready & rst_n;
 
   // ==========================================================================
   // Beat parser
@@ -522,7 +526,7 @@ module job_input
 
   pin_beat_has_room: assert property (
     @(posedge clk) disable iff (!rst_n)
-    job_ready |-> holdings <= 2'd1
+    ready |-> holdings <= 2'd1
   );
 
   first_luma_meets_empty_pipeline: assert property (
