@@ -504,7 +504,7 @@ module cclm_params
     if (class_valid) begin
       for (int candidate = 0; candidate < 3; candidate++) begin
         for (int group = 0; group < 2; group++) begin
-          if (class_member[candidate] && (32'(class_high[candidate]) == group)) begin
+          if (class_member[candidate] && (class_high[candidate] == 1'(group))) begin
             if (!class_seen[candidate][group] || (class_sample.luma < class_min[candidate][group].luma)) begin
               class_min[candidate][group] <= class_sample;
             end
