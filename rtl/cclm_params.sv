@@ -62,7 +62,7 @@ module cclm_params
   logic [6:0] block_size;
   logic [6:0] top_count_both;
   logic [6:0] left_count_both;
-  logic [5:0] candidate_available;
+  logic [7:0] candidate_available;
 
   logic [6:0]      start_block_size;
   logic            start_top_on;
@@ -112,7 +112,7 @@ module cclm_params
     if (!rst_n) begin
       candidate_available <= '0;
     end else if (start) begin
-      candidate_available <= {start_top_on, start_left_on, start_top_on | start_left_on,
+      candidate_available <= {2'b00, start_top_on, start_left_on, start_top_on | start_left_on,
                               start_top_on, start_left_on, start_top_on | start_left_on};
     end
   end
@@ -381,9 +381,11 @@ module cclm_params
   sample_t picked [4];
 
   always_ff @(posedge clk) begin
-    for (int point = 0; point < 4; point++) begin
-      picked[point] <= points[sort_count][point];
-    end
+    case (sort_count)
+      2'd0:    picked <= points[0];
+      2'd1:    picked <= points[1];
+      default: picked <= points[2];
+    endcase
   end
 
   // Order each pair
@@ -537,9 +539,35 @@ module cclm_params
     end
   end
 
-  assign pair_candidate = pair_count[2:1];
-  assign pair_high      = pair_count[0];
-  assign pair_source    = pair_high && class_seen[pair_candidate][1];
+  sample_t pair_min [2];
+  sample_t pair_max [2];
+  logic    pair_seen_high;
+
+  always_comb begin
+    case (pair_count[2:1])
+      2'd0: begin
+        pair_candidate = 2'd0;
+        pair_min       = class_min[0];
+        pair_max       = class_max[0];
+        pair_seen_high = class_seen[0][1];
+      end
+      2'd1: begin
+        pair_candidate = 2'd1;
+        pair_min       = class_min[1];
+        pair_max       = class_max[1];
+        pair_seen_high = class_seen[1][1];
+      end
+      default: begin
+        pair_candidate = 2'd2;
+        pair_min       = class_min[2];
+        pair_max       = class_max[2];
+        pair_seen_high = class_seen[2][1];
+      end
+    endcase
+  end
+
+  assign pair_high   = pair_count[0];
+  assign pair_source = pair_high && pair_seen_high;
 
   // ---------------------------------------------------------------------------
   // Slope derivation, one unit per plane
@@ -560,8 +588,8 @@ module cclm_params
     end else begin
       slope_valid = pair_issue;
       slope_tag   = {1'b0, pair_high, 3'(pair_candidate) + 3'd3};
-      slope_min   = class_min[pair_candidate][pair_source];
-      slope_max   = class_max[pair_candidate][pair_source];
+      slope_min   = pair_min[pair_source];
+      slope_max   = pair_max[pair_source];
     end
   end
 
@@ -614,7 +642,15 @@ module cclm_params
   assign result_high      = result_tag[3];
   assign result_candidate = result_tag[2:0];
   assign result_write     = result_valid && candidate_available[result_candidate];
-  assign result_mean      = result_one_model ? 10'd1023 : means[2'(result_candidate - 3'd3)];
+
+  always_comb begin
+    case (result_candidate)
+      3'd3:    result_mean = means[0];
+      3'd4:    result_mean = means[1];
+      3'd5:    result_mean = means[2];
+      default: result_mean = 10'd1023;
+    endcase
+  end
   assign final_write      = result_valid && (result_tag == 5'b01101);
 
   always_ff @(posedge clk) begin
