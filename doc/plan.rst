@@ -569,3 +569,131 @@ chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. Clock gates (the
 kit's integrated clock gate) sit on the reference register file, the parameter
 sets, the SATD row buffers and the predictor lanes, with their test enable on
 ``scan_en``. Memory enables are forced off while ``scan_en`` is high.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline follows from the first synthesis at ``LANES`` = 4: 76,230 cells
+and 16,622 um2, of which the eight memories take 5,658 um2. With the scan
+flops and taps this gives 54% of the core at the floorplan. The die is eight
+sites wide for every row, so the west-east side is exactly 1.6 times the
+north-south side on the 0.27 um row and 0.054 um site grid.
+
+===============================  ===============================
+Item                             Value
+===============================  ===============================
+Rows                             528
+Die                              228.096 um x 142.560 um
+Core inset                       0.540 um on every side
+Core area                        32,118 um2
+Memory area                      5,658 um2
+===============================  ===============================
+
+Two lanes would come nearer the planned 50,000 cells, but each 16 x 16
+candidate would then take 128 cycles, and eleven of them 1,408 cycles
+against the 760-cycle limit. The block therefore keeps four lanes and the
+larger outline.
+
+10.2 Bands
+----------
+
+Data flows from west to east through three bands.
+
+===========  =============  =========================================================
+Band         x (um)         Contents
+===========  =============  =========================================================
+Input        0 to 25        job input, luma downsampler, register slave, feedthrough
+Memory       25 to 111      four macro columns, pins facing east (MY), 6 um channels
+Compute      111 to 228     engine, predictor, parameter unit, cost unit, ranker, output
+===========  =============  =========================================================
+
+The first two memory columns hold ``u_orig_ram_0`` and ``u_orig_ram_1``. The
+next two each hold a ``u_dsy_ram`` with its ``u_nbr_line_ram`` and
+``u_nbr_cclm_ram`` stacked above it, 2 um apart. Every macro sits on the M4
+pitch so that its pins land on tracks, and rows within 2 um of a macro are
+cut, which keeps standard cells off its pins.
+
+10.3 Pins
+---------
+
+The AHB-Lite request enters on M5 at the south edge and leaves at the north
+edge at the same x, from x = 5.0 um in steps of 0.24 um, in the order haddr,
+htrans, hwrite, hsize, hwdata, hready and sel. Copies stacked in a column
+therefore join pin to pin. ``clk`` enters at the middle of the west edge and
+``hclk`` at y = 12 um, near the register slave. The west edge holds, from
+south to north, the AHB-Lite response and ``hresetn``, the scan pins with
+``test_mode`` and ``rst_n``, and the job stream. The results leave at the
+middle of the east edge. Signal pins use M4 (west and east) and M5 (south
+and north).
+
+10.4 Power grid
+---------------
+
+The grid runs from the M1 and M2 rails up to M9. The M9 straps are the
+block's supply pins. They run the full height at a fixed pitch and offset,
+so copies stacked north to south join strap to strap.
+
+=======  ===========  ========  =========  ======================================
+Layer    Direction    Width     Pitch      Use
+=======  ===========  ========  =========  ======================================
+M1, M2   horizontal   0.018     0.54       rails under the cell rows
+M5       vertical     0.120     2.16       straps, also over the memories
+M6       horizontal   0.288     4.32       straps
+M7       vertical     0.544     10.8       strap pairs that carry M6 up to M8
+M8       horizontal   1.2       10.8       mesh
+M9       vertical     1.6       8.0        mesh and supply pins
+=======  ===========  ========  =========  ======================================
+
+The memories carry their supplies as M4 stripes, which M5 straps over each
+macro pick up. The M7 strap pairs were added to the plan's grid because M6
+cannot reach M8 without a strap of its own on M7. They take about 11% of the
+M7 tracks. Signals route on M2 to M7.
+
+The 2% static drop is shared between the levels: the block takes 0.5% fed at
+its M9 pins, and the column 1.5% fed from the bump array.
+
+11. Clock trees
+===============
+
+Both clocks get a buffered tree built after placement, from BUFx12f roots
+with BUFx4 to BUFx12f buffers, clock wires estimated on M5 and above, and a
+skew aim of 50 ps. The memories' clock pins are taken off before the tree is
+built and joined afterwards to the leaf that clocks their own read
+registers, so that a memory and its read register see the same edge.
+
+==========  ================  ===============
+Clock       Insertion delay   Skew
+==========  ================  ===============
+``clk``     at most 350 ps    at most 80 ps
+``hclk``    at most 350 ps    at most 80 ps
+==========  ================  ===============
+
+12. Timing budgets
+==================
+
+The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% on-chip variation and 10% on the memories, whose views are typical
+only. The budgets below are those of the constraints.
+
+===============================  =================================================================
+Path                             Budget
+===============================  =================================================================
+``clk``                          1.0 ns, uncertainty 30 ps setup and 10 ps hold
+``hclk``                         2.5 ns, uncertainty 75 ps setup and 10 ps hold
+``job_*``                        400 ps outside the block, in and out
+``res_*``                        450 ps outside the block, 10 fF load
+``ahb_in_*`` to registers        2.0 ns outside the block (1.25 ns at the column's south edge plus
+                                 three 250 ps feedthroughs)
+``ahb_rsp_*``                    1.25 ns outside the block
+``ahb_in_*`` to ``ahb_out_*``    250 ps, written as a maximum delay of 2.0 ns plus the mean clock
+                                 arrival plus 250 ps, with no output delay on ``ahb_out_*``
+``hclk`` to ``clk`` data         1.0 ns maximum delay, clock latency ignored
+``clk`` to ``hclk`` data         2.5 ns maximum delay, clock latency ignored
+Scan, shift mode                 2.0 ns outside the block at 100 MHz
+===============================  =================================================================
+
+The port budgets count from the mean clock arrival at the registers, so a
+later tree does not eat into the neighbour's share.
