@@ -27,68 +27,70 @@ module intra_predictor
   localparam int WINDOW  = 5;
 
   // Main line with four zero entries below the corner, so that a window
-  // base down to -4 still lines up
+  // base down to -4 still lines up; the side line is padded with zeros to
+  // the reach of a 7-bit index
   localparam int MAIN_ENTRIES = 70;
   localparam int MAIN_CORNER  = 4;
-  localparam int SIDE_ENTRIES = 66;
+  localparam int SIDE_ENTRIES = 128;
 
   // ==========================================================================
-  // Mode tables, indexed by the distance from mode 50 (or 18)
+  // Mode tables
   // ==========================================================================
 
-  function automatic logic [5:0] angle_of(input logic [4:0] distance);
-    case (distance)
-      5'd1:    return 6'd1;
-      5'd2:    return 6'd2;
-      5'd3:    return 6'd3;
-      5'd4:    return 6'd4;
-      5'd5:    return 6'd6;
-      5'd6:    return 6'd8;
-      5'd7:    return 6'd10;
-      5'd8:    return 6'd12;
-      5'd9:    return 6'd14;
-      5'd10:   return 6'd16;
-      5'd11:   return 6'd18;
-      5'd12:   return 6'd20;
-      5'd13:   return 6'd23;
-      5'd14:   return 6'd26;
-      5'd15:   return 6'd29;
-      5'd16:   return 6'd32;
-      default: return 6'd0;
+  // |intraPredAngle| of H.266 Table 25
+  function automatic logic [5:0] angle_of(input logic [6:0] mode);
+    case (mode)
+      7'd2,  7'd34, 7'd66:        return 6'd32;
+      7'd3,  7'd33, 7'd35, 7'd65: return 6'd29;
+      7'd4,  7'd32, 7'd36, 7'd64: return 6'd26;
+      7'd5,  7'd31, 7'd37, 7'd63: return 6'd23;
+      7'd6,  7'd30, 7'd38, 7'd62: return 6'd20;
+      7'd7,  7'd29, 7'd39, 7'd61: return 6'd18;
+      7'd8,  7'd28, 7'd40, 7'd60: return 6'd16;
+      7'd9,  7'd27, 7'd41, 7'd59: return 6'd14;
+      7'd10, 7'd26, 7'd42, 7'd58: return 6'd12;
+      7'd11, 7'd25, 7'd43, 7'd57: return 6'd10;
+      7'd12, 7'd24, 7'd44, 7'd56: return 6'd8;
+      7'd13, 7'd23, 7'd45, 7'd55: return 6'd6;
+      7'd14, 7'd22, 7'd46, 7'd54: return 6'd4;
+      7'd15, 7'd21, 7'd47, 7'd53: return 6'd3;
+      7'd16, 7'd20, 7'd48, 7'd52: return 6'd2;
+      7'd17, 7'd19, 7'd49, 7'd51: return 6'd1;
+      default:                    return 6'd0;
     endcase
   endfunction
 
-  function automatic logic [14:0] inverse_of(input logic [4:0] distance);
-    case (distance)
-      5'd1:    return 15'd16384;
-      5'd2:    return 15'd8192;
-      5'd3:    return 15'd5461;
-      5'd4:    return 15'd4096;
-      5'd5:    return 15'd2731;
-      5'd6:    return 15'd2048;
-      5'd7:    return 15'd1638;
-      5'd8:    return 15'd1365;
-      5'd9:    return 15'd1170;
-      5'd10:   return 15'd1024;
-      5'd11:   return 15'd910;
-      5'd12:   return 15'd819;
-      5'd13:   return 15'd712;
-      5'd14:   return 15'd630;
-      5'd15:   return 15'd565;
-      5'd16:   return 15'd512;
+  function automatic logic [14:0] inverse_of(input logic [5:0] angle);
+    case (angle)
+      6'd1:    return 15'd16384;
+      6'd2:    return 15'd8192;
+      6'd3:    return 15'd5461;
+      6'd4:    return 15'd4096;
+      6'd6:    return 15'd2731;
+      6'd8:    return 15'd2048;
+      6'd10:   return 15'd1638;
+      6'd12:   return 15'd1365;
+      6'd14:   return 15'd1170;
+      6'd16:   return 15'd1024;
+      6'd18:   return 15'd910;
+      6'd20:   return 15'd819;
+      6'd23:   return 15'd712;
+      6'd26:   return 15'd630;
+      6'd29:   return 15'd565;
+      6'd32:   return 15'd512;
       default: return 15'd0;
     endcase
   endfunction
 
   // FloorLog2(3 invA - 2) - 8, the filter scale loss of each angle
-  function automatic logic [2:0] scale_loss_of(input logic [4:0] distance);
-    case (distance)
-      5'd1:                                   return 3'd7;
-      5'd2:                                   return 3'd6;
-      5'd3, 5'd4:                             return 3'd5;
-      5'd5, 5'd6, 5'd7:                       return 3'd4;
-      5'd14, 5'd15, 5'd16:                    return 3'd2;
-      default:                                return 3'd3;
+  function automatic logic [2:0] scale_loss_of(input logic [5:0] angle);
+    case (angle)
+      6'd1:                 return 3'd7;
+      6'd2:                 return 3'd6;
+      6'd3, 6'd4:           return 3'd5;
+      6'd6, 6'd8, 6'd10:    return 3'd4;
+      6'd26, 6'd29, 6'd32:  return 3'd2;
+      default:              return 3'd3;
     endcase
   endfunction
 
@@ -141,10 +143,13 @@ module intra_predictor
   logic [1:0][9:0]       corner;
   logic [1:0][63:0][9:0] top;
   logic [1:0][63:0][9:0] left;
+  logic [1:0][9:0]       top_right;
+  logic [1:0][9:0]       bottom_left;
   logic [1:0][9:0]       dc_value;
 
   reference_file u_reference_file (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .load_start    (ref_load_start),
     .load_size     (ref_size),
@@ -154,6 +159,8 @@ module intra_predictor
     .corner        (corner),
     .top           (top),
     .left          (left),
+    .top_right     (top_right),
+    .bottom_left   (bottom_left),
     .dc_value      (dc_value)
   );
 
@@ -164,47 +171,71 @@ module intra_predictor
   logic                    c0_angular;
   logic                    c0_vertical;
   logic                    c0_negative;
-  logic signed [7:0]       c0_distance;
-  logic [4:0]              c0_magnitude;
-  logic signed [6:0]       c0_angle;
-  logic [3:0][4:0]         c0_row_position;
+  logic [5:0]              c0_angle;
+  logic [4:0]              c0_row_base;
+  logic [4:0]              c0_main_base;
+  logic [3:0][10:0]        c0_displacement;
   logic signed [3:0][7:0]  c0_index;
   logic [3:0][4:0]         c0_fraction;
+  logic signed [4:0][7:0]  c0_multiplier;
+  logic [4:0]              c0_extended;
 
-  assign c0_angular  = (row.mode >= 7'd2) && (row.mode <= 7'd66) && (row.mode != 7'd18) && (row.mode != 7'd50);
-  assign c0_vertical = !c0_angular || (row.mode >= 7'd34);
-  assign c0_distance = c0_vertical ? 8'(row.mode) - 8'sd50 : 8'sd18 - 8'(row.mode);
-  assign c0_negative = c0_angular && c0_distance < 0;
-  assign c0_magnitude = c0_angular ? 5'(c0_negative ? -c0_distance : c0_distance) : 5'd0;
-  assign c0_angle     = c0_negative ? -7'(angle_of(c0_magnitude)) : 7'(angle_of(c0_magnitude));
+  assign c0_angular   = (row.mode >= 7'd2) && (row.mode <= 7'd66) && (row.mode != 7'd18) && (row.mode != 7'd50);
+  assign c0_vertical  = !c0_angular || (row.mode >= 7'd34);
+  assign c0_negative  = (row.mode >= 7'd19) && (row.mode <= 7'd49);
+  assign c0_angle     = angle_of(row.mode);
+  assign c0_row_base  = c0_vertical ? row.y : row.x0;
+  assign c0_main_base = c0_vertical ? row.x0 : row.y;
 
-  // Horizontal modes run transposed, so each lane is a row of its own
+  // Horizontal modes run transposed, so each lane is a row of its own. A
+  // negative angle gives |pos| - 1, whose complement is pos >> 5 and pos & 31.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic signed [12:0] position;
+      logic [2:0] step;
 
-      c0_row_position[lane] = c0_vertical ? row.y : row.x0 + 5'(lane);
-      position = $signed({7'd0, 6'(c0_row_position[lane]) + 6'd1}) * 13'(c0_angle);
-      c0_index[lane]    = 8'(position >>> 5);
-      c0_fraction[lane] = position[4:0];
+      step = c0_vertical ? 3'd1 : 3'(lane + 1);
+      c0_displacement[lane] = 11'(c0_row_base) * 11'(c0_angle) + 11'(step) * 11'(c0_angle) - 11'(c0_negative);
+      c0_index[lane]    = c0_negative ? ~8'(c0_displacement[lane] >> 5) : 8'(c0_displacement[lane] >> 5);
+      c0_fraction[lane] = c0_negative ? ~c0_displacement[lane][4:0] : c0_displacement[lane][4:0];
+    end
+  end
+
+  // Picker multipliers: the distance -k below the main line's start for the
+  // negative extension (lane 3 holds the lowest index), else the lane's
+  // position in the main direction plus one
+  always_comb begin
+    for (int entry = 0; entry < PICKERS; entry++) begin
+      logic signed [7:0] reach;
+
+      reach = 8'(c0_displacement[3] >> 5) - 8'(c0_main_base) - 8'(entry);
+      c0_extended[entry] = c0_negative && reach > 0;
+      if (c0_negative) begin
+        c0_multiplier[entry] = reach;
+      end else if (c0_vertical) begin
+        c0_multiplier[entry] = 8'(row.x0) + 8'(entry + 1);
+      end else begin
+        c0_multiplier[entry] = 8'(row.y) + 8'd1;
+      end
     end
   end
 
   typedef struct packed {
-    logic       angular;
-    logic       vertical;
-    logic       negative;
-    logic       planar;
-    logic       dc;
-    logic       horizontal;
-    logic       straight;
+    logic        angular;
+    logic        vertical;
+    logic        negative;
+    logic        planar;
+    logic        dc;
+    logic        horizontal;
+    logic        straight;
     logic [14:0] inverse;
-    logic [2:0] scale_loss;
+    logic [2:0]  scale_loss;
   } mode_t;
 
   mode_t                  s1_mode;
   logic signed [3:0][7:0] s1_index;
   logic [3:0][4:0]        s1_fraction;
+  logic signed [4:0][7:0] s1_multiplier;
+  logic [4:0]             s1_extended;
 
   always_ff @(posedge clk) begin
     s1_mode.angular    <= c0_angular;
@@ -214,10 +245,12 @@ module intra_predictor
     s1_mode.dc         <= row.mode == 7'd1;
     s1_mode.horizontal <= row.mode == 7'd18;
     s1_mode.straight   <= row.mode == 7'd50;
-    s1_mode.inverse    <= inverse_of(c0_magnitude);
-    s1_mode.scale_loss <= scale_loss_of(c0_magnitude);
+    s1_mode.inverse    <= inverse_of(c0_angle);
+    s1_mode.scale_loss <= scale_loss_of(c0_angle);
     s1_index           <= c0_index;
     s1_fraction        <= c0_fraction;
+    s1_multiplier      <= c0_multiplier;
+    s1_extended        <= c0_extended;
   end
 
   // ==========================================================================
@@ -227,6 +260,7 @@ module intra_predictor
   logic [2:0]              c1_log_size;
   logic [5:0]              c1_size;
   logic [1:0]              c1_smooth_scale;
+  logic [1:0]              c1_planar_scale;
   logic [4:0][5:0]         c1_column;
   logic [4:0][5:0]         c1_main_position;
   logic [4:0][5:0]         c1_row_position;
@@ -234,11 +268,11 @@ module intra_predictor
   logic signed [7:0]       c1_start;
   logic [6:0]              c1_base;
   logic [3:0][1:0]         c1_offset;
-  logic [4:0]              c1_extended;
   logic [4:0][6:0]         c1_picker;
 
-  assign c1_log_size = 3'(rows[1].size) + 3'd2;
-  assign c1_size     = 6'd4 << rows[1].size;
+  assign c1_log_size     = 3'(rows[1].size) + 3'd2;
+  assign c1_size         = 6'd4 << rows[1].size;
+  assign c1_planar_scale = 2'd3 - rows[1].size;
 
   always_comb begin
     case (rows[1].size)
@@ -248,7 +282,6 @@ module intra_predictor
     endcase
   end
 
-  // Lane w in own orientation; lane 4 only feeds the fifth picker
   always_comb begin
     for (int lane = 0; lane < PICKERS; lane++) begin
       c1_column[lane]        = 6'(rows[1].x0) + 6'(lane);
@@ -258,7 +291,7 @@ module intra_predictor
   end
 
   // The window starts at the lowest main index of the row's four lanes
-  assign c1_lowest_index = (!s1_mode.vertical && s1_mode.negative) ? s1_index[3] : s1_index[0];
+  assign c1_lowest_index = s1_mode.negative ? s1_index[3] : s1_index[0];
   assign c1_start        = 8'(c1_main_position[0]) + 8'sd1 + c1_lowest_index;
   assign c1_base         = (c1_start < -8'sd4) ? 7'd0 : 7'(c1_start + 8'sd4);
 
@@ -272,36 +305,34 @@ module intra_predictor
   // filter of positive angles, or p(-1, y) for the other modes (inverse 0)
   always_comb begin
     for (int entry = 0; entry < PICKERS; entry++) begin
-      logic signed [8:0]  main_index;
-      logic signed [24:0] product;
-      logic signed [15:0] picked;
+      logic signed [23:0] product;
+      logic signed [14:0] picked;
 
-      main_index = 9'(c1_start) + 9'(entry);
-      c1_extended[entry] = s1_mode.negative && main_index < 0;
+      product = 24'($signed(s1_multiplier[entry])) * 24'(s1_mode.inverse) + 24'sd256;
+      if (!s1_mode.negative) begin
+        product = product + 24'({c1_row_position[entry] + 6'd1, 9'd0});
+      end
+      picked = 15'(product >>> 9);
 
       if (s1_mode.negative) begin
-        product = 25'(-main_index) * 25'(s1_mode.inverse) + 25'sd256;
-        picked  = 16'(product >>> 9);
-        if (!c1_extended[entry]) begin
+        if (!s1_extended[entry]) begin
           c1_picker[entry] = 7'd0;
-        end else if (picked > 16'(c1_size)) begin
+        end else if (picked > 15'(c1_size)) begin
           c1_picker[entry] = 7'(c1_size);
         end else begin
           c1_picker[entry] = 7'(picked);
         end
       end else begin
-        product = 25'(c1_main_position[entry] + 6'd1) * 25'(s1_mode.inverse) + 25'sd256
-                + 25'({c1_row_position[entry] + 6'd1, 9'd0});
-        picked  = 16'(product >>> 9);
-        c1_picker[entry] = (picked > 16'sd64) ? 7'd65 : 7'(picked);
+        c1_picker[entry] = (picked > 15'sd64) ? 7'd65 : 7'(picked);
       end
     end
   end
 
-  // Weights and boundary filter of each lane
+  // Weights and boundary filter of each lane; every weighted sum totals 64
   typedef struct packed {
-    logic [5:0] first_weight;
-    logic [5:0] second_weight;
+    logic [6:0] first_weight;
+    logic [6:0] second_weight;
+    logic [5:0] top_right_weight;
     logic       left_enable;
     logic [2:0] left_shift;
     logic       left_from_corner;
@@ -311,11 +342,11 @@ module intra_predictor
   } lane_control_t;
 
   lane_control_t [3:0] c1_lane;
-  logic [1:0]          c1_sum_shift;
+  logic [5:0]          c1_bottom_left_weight;
   logic                c1_second_from_side;
 
-  assign c1_sum_shift        = s1_mode.planar ? rows[1].size : 2'd2;
-  assign c1_second_from_side = s1_mode.planar | s1_mode.horizontal;
+  assign c1_bottom_left_weight = (6'(rows[1].y) + 6'd1) << c1_planar_scale;
+  assign c1_second_from_side   = s1_mode.planar | s1_mode.horizontal;
 
   always_comb begin
     logic signed [3:0] filter_scale;
@@ -338,15 +369,16 @@ module intra_predictor
       c1_lane[lane] = '0;
 
       if (s1_mode.planar) begin
-        c1_lane[lane].first_weight  = c1_size - 6'd1 - 6'(rows[1].y);
-        c1_lane[lane].second_weight = c1_size - 6'd1 - c1_column[lane];
+        c1_lane[lane].first_weight     = 7'((c1_size - 6'd1 - 6'(rows[1].y)) << c1_planar_scale);
+        c1_lane[lane].second_weight    = 7'((c1_size - 6'd1 - c1_column[lane]) << c1_planar_scale);
+        c1_lane[lane].top_right_weight = (c1_column[lane] + 6'd1) << c1_planar_scale;
       end else if (s1_mode.straight) begin
-        c1_lane[lane].first_weight  = 6'd32;
+        c1_lane[lane].first_weight  = 7'd64;
       end else if (s1_mode.horizontal) begin
-        c1_lane[lane].second_weight = 6'd32;
+        c1_lane[lane].second_weight = 7'd64;
       end else if (s1_mode.angular) begin
-        c1_lane[lane].first_weight  = 6'd32 - 6'(s1_fraction[lane]);
-        c1_lane[lane].second_weight = 6'(s1_fraction[lane]);
+        c1_lane[lane].first_weight  = 7'd64 - {1'b0, s1_fraction[lane], 1'b0};
+        c1_lane[lane].second_weight = {1'b0, s1_fraction[lane], 1'b0};
       end
 
       if (s1_mode.planar || s1_mode.dc || s1_mode.straight) begin
@@ -375,20 +407,20 @@ module intra_predictor
   logic [4:0]          s2_extended;
   logic [4:0][6:0]     s2_picker;
   lane_control_t [3:0] s2_lane;
-  logic [1:0]          s2_sum_shift;
+  logic [5:0]          s2_bottom_left_weight;
   logic                s2_second_from_side;
 
   always_ff @(posedge clk) begin
-    s2_vertical         <= s1_mode.vertical;
-    s2_planar           <= s1_mode.planar;
-    s2_dc               <= s1_mode.dc;
-    s2_base             <= c1_base;
-    s2_offset           <= c1_offset;
-    s2_extended         <= c1_extended;
-    s2_picker           <= c1_picker;
-    s2_lane             <= c1_lane;
-    s2_sum_shift        <= c1_sum_shift;
-    s2_second_from_side <= c1_second_from_side;
+    s2_vertical           <= s1_mode.vertical;
+    s2_planar             <= s1_mode.planar;
+    s2_dc                 <= s1_mode.dc;
+    s2_base               <= c1_base;
+    s2_offset             <= c1_offset;
+    s2_extended           <= s1_extended;
+    s2_picker             <= c1_picker;
+    s2_lane               <= c1_lane;
+    s2_bottom_left_weight <= c1_bottom_left_weight;
+    s2_second_from_side   <= c1_second_from_side;
   end
 
   // ==========================================================================
@@ -428,43 +460,27 @@ module intra_predictor
     );
   end
 
+  // The fifth picker serves only the extension, whose index is at most N
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       for (int entry = 0; entry < PICKERS; entry++) begin
-        c2_pick[plane][entry]  = c2_side[plane][s2_picker[entry]];
+        if (entry == PICKERS - 1) begin
+          c2_pick[plane][entry] = c2_side[plane][s2_picker[entry][5:0]];
+        end else begin
+          c2_pick[plane][entry] = c2_side[plane][s2_picker[entry]];
+        end
         c2_entry[plane][entry] = s2_extended[entry] ? c2_pick[plane][entry] : c2_window[plane][entry];
       end
-    end
-  end
-
-  // p(N, -1) and p(-1, N) of planar
-  logic [1:0][9:0] c2_top_right;
-  logic [1:0][9:0] c2_bottom_left;
-
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      case (rows[2].size)
-        2'd0:    begin c2_top_right[plane] = top[plane][4];  c2_bottom_left[plane] = left[plane][4];  end
-        2'd1:    begin c2_top_right[plane] = top[plane][8];  c2_bottom_left[plane] = left[plane][8];  end
-        2'd2:    begin c2_top_right[plane] = top[plane][16]; c2_bottom_left[plane] = left[plane][16]; end
-        default: begin c2_top_right[plane] = top[plane][32]; c2_bottom_left[plane] = left[plane][32]; end
-      endcase
     end
   end
 
   logic [3:0][1:0][9:0]  c2_first;
   logic [3:0][1:0][9:0]  c2_second;
   logic [3:0][1:0][9:0]  c2_side_sample;
-  logic [3:0][1:0][16:0] c2_sum_offset;
+  logic [3:0][1:0][15:0] c2_sum_offset;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [5:0] column_weight;
-      logic [5:0] row_weight;
-
-      column_weight = 6'(rows[2].x0) + 6'(lane) + 6'd1;
-      row_weight    = 6'(rows[2].y) + 6'd1;
-
       for (int plane = 0; plane < PLANES; plane++) begin
         logic [9:0] next;
 
@@ -475,20 +491,20 @@ module intra_predictor
         // A sample of zero weight may lie past the loaded lines
         if (s2_second_from_side) begin
           c2_second[lane][plane] = c2_pick[plane][lane];
-        end else if (s2_lane[lane].second_weight == 6'd0) begin
+        end else if (s2_lane[lane].second_weight == 7'd0) begin
           c2_second[lane][plane] = 10'd0;
         end else begin
           c2_second[lane][plane] = next;
         end
 
         if (s2_planar) begin
-          c2_sum_offset[lane][plane] = 17'(column_weight) * 17'(c2_top_right[plane])
-                                     + 17'(row_weight) * 17'(c2_bottom_left[plane])
-                                     + 17'(6'd4 << rows[2].size);
+          c2_sum_offset[lane][plane] = 16'(s2_lane[lane].top_right_weight) * 16'(top_right[plane])
+                                     + 16'(s2_bottom_left_weight) * 16'(bottom_left[plane])
+                                     + 16'd32;
         end else if (s2_dc) begin
-          c2_sum_offset[lane][plane] = {2'd0, dc_value[plane], 5'd16};
+          c2_sum_offset[lane][plane] = {dc_value[plane], 6'd32};
         end else begin
-          c2_sum_offset[lane][plane] = 17'd16;
+          c2_sum_offset[lane][plane] = 16'd32;
         end
       end
     end
@@ -521,7 +537,6 @@ module intra_predictor
       .offset           (c2_sum_offset[lane]),
       .first_weight     (s2_lane[lane].first_weight),
       .second_weight    (s2_lane[lane].second_weight),
-      .sum_shift        (s2_sum_shift),
       .left_enable      (s2_lane[lane].left_enable),
       .left_shift       (s2_lane[lane].left_shift),
       .left_from_corner (s2_lane[lane].left_from_corner),

@@ -8,10 +8,9 @@ module prediction_lane (
   input  logic [1:0][9:0]       first_sample,
   input  logic [1:0][9:0]       second_sample,
   input  logic [1:0][9:0]       side_sample,
-  input  logic [1:0][16:0]      offset,
-  input  logic [5:0]            first_weight,
-  input  logic [5:0]            second_weight,
-  input  logic [1:0]            sum_shift,
+  input  logic [1:0][15:0]      offset,
+  input  logic [6:0]            first_weight,
+  input  logic [6:0]            second_weight,
   input  logic                  left_enable,
   input  logic [2:0]            left_shift,
   input  logic                  left_from_corner,
@@ -26,61 +25,63 @@ module prediction_lane (
 
   localparam int PLANES = 2;
 
-  typedef struct packed {
-    logic       left_enable;
-    logic [2:0] left_shift;
-    logic       left_from_corner;
-    logic       top_enable;
-    logic [2:0] top_shift;
-    logic       top_from_corner;
-  } filter_t;
-
   // ==========================================================================
-  // Stage t+3: weighted sum
+  // Stage t+3: weighted sum, and the filter terms that do not need it
   // ==========================================================================
 
   logic [1:0][9:0]  s3_first;
   logic [1:0][9:0]  s3_second;
   logic [1:0][9:0]  s3_side;
-  logic [1:0][16:0] s3_offset;
-  logic [5:0]       s3_first_weight;
-  logic [5:0]       s3_second_weight;
-  logic [1:0]       s3_sum_shift;
-  filter_t          s3_filter;
+  logic [1:0][15:0] s3_offset;
+  logic [6:0]       s3_first_weight;
+  logic [6:0]       s3_second_weight;
+  logic             s3_left_enable;
+  logic [2:0]       s3_left_shift;
+  logic             s3_left_from_corner;
+  logic             s3_top_enable;
+  logic [2:0]       s3_top_shift;
+  logic             s3_top_from_corner;
 
   always_ff @(posedge clk) begin
-    s3_first                   <= first_sample;
-    s3_second                  <= second_sample;
-    s3_side                    <= side_sample;
-    s3_offset                  <= offset;
-    s3_first_weight            <= first_weight;
-    s3_second_weight           <= second_weight;
-    s3_sum_shift               <= sum_shift;
-    s3_filter.left_enable      <= left_enable;
-    s3_filter.left_shift       <= left_shift;
-    s3_filter.left_from_corner <= left_from_corner;
-    s3_filter.top_enable       <= top_enable;
-    s3_filter.top_shift        <= top_shift;
-    s3_filter.top_from_corner  <= top_from_corner;
+    s3_first            <= first_sample;
+    s3_second           <= second_sample;
+    s3_side             <= side_sample;
+    s3_offset           <= offset;
+    s3_first_weight     <= first_weight;
+    s3_second_weight    <= second_weight;
+    s3_left_enable      <= left_enable;
+    s3_left_shift       <= left_shift;
+    s3_left_from_corner <= left_from_corner;
+    s3_top_enable       <= top_enable;
+    s3_top_shift        <= top_shift;
+    s3_top_from_corner  <= top_from_corner;
   end
 
-  logic [1:0][9:0] weighted;
+  logic [1:0][9:0]         weighted;
+  logic signed [1:0][17:0] filter_base;
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      logic [16:0] sum;
+      logic [15:0]        sum;
+      logic signed [17:0] left_term;
+      logic signed [17:0] left_corner;
+      logic signed [17:0] top_term;
+      logic signed [17:0] top_corner;
 
-      sum = 17'(s3_first_weight) * 17'(s3_first[plane])
-          + 17'(s3_second_weight) * 17'(s3_second[plane])
+      // Every weighted sum is scaled to a total weight of 64
+      sum = 16'(s3_first_weight) * 16'(s3_first[plane])
+          + 16'(s3_second_weight) * 16'(s3_second[plane])
           + s3_offset[plane];
+      weighted[plane] = 10'(sum >> 6);
 
-      // Shift of 3 + sum_shift; every weighted sum is a mean, so it fits
-      case (s3_sum_shift)
-        2'd0:    weighted[plane] = 10'(sum >> 3);
-        2'd1:    weighted[plane] = 10'(sum >> 4);
-        2'd2:    weighted[plane] = 10'(sum >> 5);
-        default: weighted[plane] = 10'(sum >> 6);
-      endcase
+      // Filter terms of the references and the corner
+      left_term   = s3_left_enable ? 18'(s3_side[plane]) << s3_left_shift : 18'sd0;
+      top_term    = s3_top_enable ? 18'(s3_first[plane]) << s3_top_shift : 18'sd0;
+      left_corner = (s3_left_enable && s3_left_from_corner)
+                  ? 18'(corner[plane]) << s3_left_shift : 18'sd0;
+      top_corner  = (s3_top_enable && s3_top_from_corner)
+                  ? 18'(corner[plane]) << s3_top_shift : 18'sd0;
+      filter_base[plane] = left_term - left_corner + top_term - top_corner + 18'sd32;
     end
   end
 
@@ -88,40 +89,34 @@ module prediction_lane (
   // Stage t+4: boundary filter and clip
   // ==========================================================================
 
-  logic [1:0][9:0] s4_value;
-  logic [1:0][9:0] s4_top;
-  logic [1:0][9:0] s4_left;
-  filter_t         s4_filter;
+  logic [1:0][9:0]         s4_value;
+  logic signed [1:0][17:0] s4_filter_base;
+  logic                    s4_left_on_value;
+  logic [2:0]              s4_left_shift;
+  logic                    s4_top_on_value;
+  logic [2:0]              s4_top_shift;
 
   always_ff @(posedge clk) begin
-    s4_value  <= weighted;
-    s4_top    <= s3_first;
-    s4_left   <= s3_side;
-    s4_filter <= s3_filter;
+    s4_value         <= weighted;
+    s4_filter_base   <= filter_base;
+    s4_left_on_value <= s3_left_enable & ~s3_left_from_corner;
+    s4_left_shift    <= s3_left_shift;
+    s4_top_on_value  <= s3_top_enable & ~s3_top_from_corner;
+    s4_top_shift     <= s3_top_shift;
   end
 
+  // (64 pred + wL (left - pred) + wT (top - pred) + 32) >> 6 as one sum
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      logic signed [10:0] left_base;
-      logic signed [10:0] top_base;
-      logic signed [10:0] left_difference;
-      logic signed [10:0] top_difference;
-      logic signed [17:0] left_term;
-      logic signed [17:0] top_term;
-      logic signed [11:0] correction;
+      logic signed [17:0] left_value;
+      logic signed [17:0] top_value;
+      logic signed [17:0] total;
       logic signed [11:0] filtered;
 
-      left_base = s4_filter.left_from_corner ? $signed({1'b0, corner[plane]}) : $signed({1'b0, s4_value[plane]});
-      top_base  = s4_filter.top_from_corner  ? $signed({1'b0, corner[plane]}) : $signed({1'b0, s4_value[plane]});
-
-      left_difference = $signed({1'b0, s4_left[plane]}) - left_base;
-      top_difference  = $signed({1'b0, s4_top[plane]}) - top_base;
-
-      left_term = s4_filter.left_enable ? 18'(left_difference) <<< s4_filter.left_shift : 18'sd0;
-      top_term  = s4_filter.top_enable  ? 18'(top_difference)  <<< s4_filter.top_shift  : 18'sd0;
-
-      correction = 12'((left_term + top_term + 18'sd32) >>> 6);
-      filtered   = $signed({2'b00, s4_value[plane]}) + correction;
+      left_value = s4_left_on_value ? 18'(s4_value[plane]) << s4_left_shift : 18'sd0;
+      top_value  = s4_top_on_value ? 18'(s4_value[plane]) << s4_top_shift : 18'sd0;
+      total      = 18'({s4_value[plane], 6'd0}) - left_value - top_value + $signed(s4_filter_base[plane]);
+      filtered   = 12'(total >>> 6);
 
       if (filtered < 0) begin
         pred[plane] = 10'd0;
