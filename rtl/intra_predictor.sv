@@ -332,7 +332,6 @@ module intra_predictor
   typedef struct packed {
     logic [6:0] first_weight;
     logic [6:0] second_weight;
-    logic [5:0] top_right_weight;
     logic       left_enable;
     logic [2:0] left_shift;
     logic       left_from_corner;
@@ -343,9 +342,11 @@ module intra_predictor
 
   lane_control_t [3:0] c1_lane;
   logic [5:0]          c1_bottom_left_weight;
+  logic [5:0]          c1_top_right_weight;
   logic                c1_second_from_side;
 
   assign c1_bottom_left_weight = (6'(rows[1].y) + 6'd1) << c1_planar_scale;
+  assign c1_top_right_weight   = (c1_column[0] + 6'd1) << c1_planar_scale;
   assign c1_second_from_side   = s1_mode.planar | s1_mode.horizontal;
 
   always_comb begin
@@ -371,7 +372,6 @@ module intra_predictor
       if (s1_mode.planar) begin
         c1_lane[lane].first_weight     = 7'((c1_size - 6'd1 - 6'(rows[1].y)) << c1_planar_scale);
         c1_lane[lane].second_weight    = 7'((c1_size - 6'd1 - c1_column[lane]) << c1_planar_scale);
-        c1_lane[lane].top_right_weight = (c1_column[lane] + 6'd1) << c1_planar_scale;
       end else if (s1_mode.straight) begin
         c1_lane[lane].first_weight  = 7'd64;
       end else if (s1_mode.horizontal) begin
@@ -408,6 +408,8 @@ module intra_predictor
   logic [4:0][6:0]     s2_picker;
   lane_control_t [3:0] s2_lane;
   logic [5:0]          s2_bottom_left_weight;
+  logic [5:0]          s2_top_right_weight;
+  logic [1:0]          s2_planar_scale;
   logic                s2_second_from_side;
 
   always_ff @(posedge clk) begin
@@ -420,6 +422,8 @@ module intra_predictor
     s2_picker             <= c1_picker;
     s2_lane               <= c1_lane;
     s2_bottom_left_weight <= c1_bottom_left_weight;
+    s2_top_right_weight   <= c1_top_right_weight;
+    s2_planar_scale       <= c1_planar_scale;
     s2_second_from_side   <= c1_second_from_side;
   end
 
@@ -479,6 +483,19 @@ module intra_predictor
   logic [3:0][1:0][9:0]  c2_side_sample;
   logic [3:0][1:0][15:0] c2_sum_offset;
 
+  // Planar offset of lane 0; each further lane adds p(N, -1) << (5 - n)
+  logic [1:0][15:0] c2_planar_offset;
+  logic [1:0][15:0] c2_planar_step;
+
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      c2_planar_offset[plane] = 16'(s2_top_right_weight) * 16'(top_right[plane])
+                              + 16'(s2_bottom_left_weight) * 16'(bottom_left[plane])
+                              + 16'd32;
+      c2_planar_step[plane]   = 16'(top_right[plane]) << s2_planar_scale;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -498,9 +515,7 @@ module intra_predictor
         end
 
         if (s2_planar) begin
-          c2_sum_offset[lane][plane] = 16'(s2_lane[lane].top_right_weight) * 16'(top_right[plane])
-                                     + 16'(s2_bottom_left_weight) * 16'(bottom_left[plane])
-                                     + 16'd32;
+          c2_sum_offset[lane][plane] = c2_planar_offset[plane] + 16'(lane) * c2_planar_step[plane];
         end else if (s2_dc) begin
           c2_sum_offset[lane][plane] = {dc_value[plane], 6'd32};
         end else begin

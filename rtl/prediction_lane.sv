@@ -63,10 +63,10 @@ module prediction_lane (
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       logic [15:0]        sum;
+      logic signed [10:0] left_difference;
+      logic signed [10:0] top_difference;
       logic signed [17:0] left_term;
-      logic signed [17:0] left_corner;
       logic signed [17:0] top_term;
-      logic signed [17:0] top_corner;
 
       // Every weighted sum is scaled to a total weight of 64
       sum = 16'(s3_first_weight) * 16'(s3_first[plane])
@@ -75,13 +75,13 @@ module prediction_lane (
       weighted[plane] = 10'(sum >> 6);
 
       // Filter terms of the references and the corner
-      left_term   = s3_left_enable ? 18'(s3_side[plane]) << s3_left_shift : 18'sd0;
-      top_term    = s3_top_enable ? 18'(s3_first[plane]) << s3_top_shift : 18'sd0;
-      left_corner = (s3_left_enable && s3_left_from_corner)
-                  ? 18'(corner[plane]) << s3_left_shift : 18'sd0;
-      top_corner  = (s3_top_enable && s3_top_from_corner)
-                  ? 18'(corner[plane]) << s3_top_shift : 18'sd0;
-      filter_base[plane] = left_term - left_corner + top_term - top_corner + 18'sd32;
+      left_difference = $signed({1'b0, s3_side[plane]})
+                      - (s3_left_from_corner ? $signed({1'b0, corner[plane]}) : 11'sd0);
+      top_difference  = $signed({1'b0, s3_first[plane]})
+                      - (s3_top_from_corner ? $signed({1'b0, corner[plane]}) : 11'sd0);
+      left_term = s3_left_enable ? 18'(left_difference) <<< s3_left_shift : 18'sd0;
+      top_term  = s3_top_enable ? 18'(top_difference) <<< s3_top_shift : 18'sd0;
+      filter_base[plane] = left_term + top_term + 18'sd32;
     end
   end
 
