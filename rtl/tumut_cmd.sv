@@ -451,6 +451,7 @@ module tumut_cmd
   candidate_cost_t cost;
   logic            result_valid;
   logic [95:0]     result_data;
+  logic            result_leaving;
 
   cost_unit u_cost (
     .clk        (clk),
@@ -479,9 +480,14 @@ module tumut_cmd
     .rst_n        (compute_rst_n),
     .result_valid (result_valid),
     .result_data  (result_data),
-    .res_valid    (res_valid),
+    .res_valid    (result_leaving),
     .res_data     (res_data)
   );
+
+  // The synchronized reset asserts without a clock, so res_valid drops in
+  // the cycle rst_n falls. The register alone would show a dropped job's
+  // result at the next edge.
+  assign res_valid = result_leaving & compute_rst_n;
 
   // ==========================================================================
   // Checks
