@@ -32,24 +32,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tumut_cmd_tb",
-    "files": ["tb/tumut_tb_pkg.sv", "tb/tumut_cmd_tb.sv"],
+    "files": [
+      "tb/tumut_tb_pkg.sv",
+      "tb/tumut_cmd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=mix"]
+    "plusargs": [
+      "+test=mix",
+      "+test=stalls +seed=2",
+      "+test=workload",
+      "+test=overlap",
+      "+test=edge",
+      "+test=rst_compute +seed=3",
+      "+test=rst_fabric",
+      "+test=config_reset",
+      "+test=regs"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/block.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tumut_cmd.sdc"]},
-  "goal": {"figure": "bench_job_cycles_16x16", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tumut_cmd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_job_cycles_16x16",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
