@@ -128,8 +128,9 @@ module intra_predictor_tb;
 
   initial begin
     logic [CYCLE_BITS-1:0] stimulus;
-    int                    cycles = 0;
+    int                    cycles;
 
+    cycles = 0;
     open_vectors();
     for (int slot = 0; slot < 2; slot++) begin
       for (int index = 0; index < 6; index++) begin
