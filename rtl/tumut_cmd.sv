@@ -219,7 +219,13 @@ module tumut_cmd
   logic [1:0]   dsy_read_enable;
   logic [7:0]   row_address;
 
-  engine_control u_engine (
+  // Job input raises luma_first and luma_last one cycle after the pin
+  // accepts the beat. The linear-model rows then lead D(N) by two cycles,
+  // which puts res_valid exactly L(N) edges after the last luma beat.
+  engine_control #(
+    .DIRECT_DELAY (1),
+    .LINEAR_LEAD  (2)
+  ) u_engine (
     .clk               (clk),
     .rst_n             (compute_rst_n),
     .header_accept     (header_accept),
