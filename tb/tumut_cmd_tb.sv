@@ -315,17 +315,20 @@ module tumut_cmd_tb;
   bit          compute_settled   = 1'b0;
   int          settle_edges      = 0;
   bit          rst_low_before    = 1'b1;
+  int          reset_edges       = 0;
   bit          result_seen       = 1'b0;
   logic        previous_valid    = 1'b0;
   logic        previous_ready    = 1'b0;
   logic [127:0] previous_data    = '0;
   logic [95:0] previous_result   = '0;
   longint      last_progress     = 0;
+  longint      last_count_change = 0;
 
   function automatic void check_result(job_record_t job, logic [95:0] seen);
     logic [95:0] want;
     results_checked++;
     results_since_reset++;
+    last_count_change = cycle;
     if (job.job < 0 || job.job >= expected.size()) begin
       fail($sformatf("result %h for a job with no expected line", seen));
       return;
@@ -354,6 +357,7 @@ module tumut_cmd_tb;
       section_beats   = 1;
       headers_total++;
       headers_since_reset++;
+      last_count_change = cycle;
       jobs_inside.push_back('{job: drive_job, n: frame_n, header_cycle: cycle,
                          last_luma_cycle: -1, due: -1, missed: 1'b0});
       if (drive_job < 0 || drive_job >= job_size.size() || job_size[drive_job] != frame_n)
@@ -381,14 +385,20 @@ module tumut_cmd_tb;
   always @(posedge clk) begin
     cycle++;
 
+    // Outputs are judged from the third edge of a reset on, because a
+    // synchronizer that starts unknown needs one edge to clear and the
+    // output register one more.
+    if (!rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+
     // Result stream
-    if (res_valid === 1'b1) begin
+    if (res_valid === 1'b1 && reset_edges <= 1) begin
       last_progress = cycle;
       result_cycles.push_back(cycle);
       result_seen = 1'b1;
-      if (!rst_n && rst_low_before)
-        fail($sformatf("res_valid high while rst_n is low (res_data %h)", res_data));
-      else if (jobs_inside.size() == 0 || jobs_inside[0].due < 0)
+      if (jobs_inside.size() == 0 || jobs_inside[0].due < 0)
         fail($sformatf("res_valid with no job outstanding (res_data %s)", result_text(res_data)));
       else begin
         if (jobs_inside[0].due != cycle)
@@ -398,16 +408,15 @@ module tumut_cmd_tb;
         check_result(jobs_inside[0], res_data);
         void'(jobs_inside.pop_front());
       end
-    end else begin
+    end else if (rst_n) begin
       if (compute_settled && res_valid !== 1'b0)
         fail("res_valid is unknown");
-      if (rst_n)
-        foreach (jobs_inside[i])
-          if (jobs_inside[i].due == cycle && !jobs_inside[i].missed) begin
-            jobs_inside[i].missed = 1'b1;
-            fail($sformatf("%s job %0d (N=%0d): no res_valid %0d cycles after its last luma beat",
-                           case_name, jobs_inside[i].job, jobs_inside[i].n, result_latency(jobs_inside[i].n)));
-          end
+      foreach (jobs_inside[i])
+        if (jobs_inside[i].due == cycle && !jobs_inside[i].missed) begin
+          jobs_inside[i].missed = 1'b1;
+          fail($sformatf("%s job %0d (N=%0d): no res_valid %0d cycles after its last luma beat",
+                         case_name, jobs_inside[i].job, jobs_inside[i].n, result_latency(jobs_inside[i].n)));
+        end
     end
 
     // res_data holds between results
@@ -417,8 +426,10 @@ module tumut_cmd_tb;
 
     // Compute reset
     if (!rst_n) begin
-      if (rst_low_before && job_ready !== 1'b0)
+      if (reset_edges >= 3 && job_ready !== 1'b0)
         fail("job_ready is not low while rst_n is low");
+      if (reset_edges >= 3 && res_valid !== 1'b0)
+        fail("res_valid is not low while rst_n is low");
       foreach (jobs_inside[i]) begin
         jobs_dropped++;
         if (jobs_inside[i].job >= 0 && jobs_inside[i].job < job_outcome.size())
@@ -849,13 +860,23 @@ module tumut_cmd_tb;
     driver_done = 1'b1;
   endtask
 
-  // Waits for every outstanding result, then for a quiet stretch
+  // Waits for every outstanding result, then for a quiet stretch. While a
+  // result is still far off, JOB_COUNT is read once with its two halves
+  // different.
+  bit counts_in_flight = 1'b0;
+
   task automatic drain();
     int waited;
     waited = 0;
     while (jobs_inside.size() > 0 && waited < 6000) begin
       @(posedge clk);
       waited++;
+      if (!counts_in_flight && jobs_inside.size() > 0 && jobs_inside[0].due > cycle + 100 &&
+          cycle - last_count_change > 150) begin
+        counts_in_flight = 1'b1;
+        read_expect(ADDR_JOB_COUNT, {16'(results_since_reset), 16'(headers_since_reset)},
+                    "JOB_COUNT with a job inside");
+      end
     end
     if (jobs_inside.size() > 0)
       fail($sformatf("%0d jobs still without a result at the end", jobs_inside.size()));
