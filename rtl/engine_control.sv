@@ -329,7 +329,8 @@ module engine_control
   logic [7:0]   run_index;
   logic [7:0]   row_issue_index;
   logic [7:0]   row_last_index;
-  logic [10:0]  row_eligible;
+  logic [15:0]  row_eligible;
+  logic [15:0][5:0] row_mode_bits;
   logic [6:0]   row_mode;
   logic [4:0]   row_x0;
   logic [4:0]   row_y;
@@ -416,7 +417,7 @@ module engine_control
     both_absent = (row_context.avail_top == 7'd0) && (row_context.avail_left == 7'd0);
     left_absent = (row_context.avail_left == 7'd0);
     top_absent = (row_context.avail_top == 7'd0);
-    row_eligible = row_context.cfg.cand_mask;
+    row_eligible = {5'd0, row_context.cfg.cand_mask};
     if (both_absent) begin
       row_eligible[5] = 1'b0;
       row_eligible[8] = 1'b0;
@@ -430,6 +431,9 @@ module engine_control
       row_eligible[10] = 1'b0;
     end
   end
+
+  // Tables padded to the candidate counter range
+  assign row_mode_bits = {30'd0, row_context.cfg.mode_bits};
 
   // The direct mode equal to the luma mode becomes mode 66
   always_comb begin
@@ -498,7 +502,7 @@ module engine_control
     row.job_last <= (row_issue_cand == 4'd10);
     row.eligible <= row_eligible[row_issue_cand];
     row.lambda <= row_context.lambda;
-    row.cand_bits <= row_context.cfg.mode_bits[row_issue_cand];
+    row.cand_bits <= row_mode_bits[row_issue_cand];
     row.coding_bits <= row_context.cfg.coding_bits;
     row.joint_sign <= row_context.cfg.joint_sign;
     row.tag <= row_context.tag;
