@@ -4,7 +4,8 @@
 
 THREADS ?= 8
 
-SYNTHESIZE  = gatesyn tools/synth.tcl
-LAYOUT      = laypnr -no_init -no_splash -threads $(THREADS) -exit
-SIMULATE    = poppy sim
-EQUIVALENCE = eqcheck
+SYNTHESIZE        = gatesyn tools/synth.tcl
+SYNTHESIZE_COLUMN = gatesyn tools/synth_column.tcl
+LAYOUT            = laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIMULATE          = poppy sim
+EQUIVALENCE       = eqcheck
