@@ -1,0 +1,152 @@
+# ============================================================================
+# tumut_column.toml : sign-off configuration of the four-block column
+# ============================================================================
+
+include = "signoff/tumut_column.limits.toml"
+design  = "designs/tumut_column.json"
+
+# The block's hand-off views; -D block_views=FOLDER times against another set
+[vars]
+block_views = "build/tumut_cmd"
+
+[files]
+synth = "build/tumut_column/synth.v"
+def   = "build/tumut_column/final.def"
+gds   = "build/tumut_column/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tumut_column.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tumut_column.sdc"]
+
+# Hardened block
+[[macro]]
+name = "tumut_cmd"
+lef  = "$block_views/tumut_cmd.lef"
+gds  = "$block_views/final.gds"
+lib  = { slow = "$block_views/tumut_cmd_SS.lib", typical = "$block_views/tumut_cmd_TT.lib", fast = "$block_views/tumut_cmd_FF.lib" }
+
+# Memories inside the block, simulated with the block's RTL
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en_0 = 0, scan_en_1 = 0, scan_en_2 = 0, scan_en_3 = 0 }
+ports  = ["scan_in_*", "scan_out_*"]
+stage  = "layout"
+reason = "scan flops replace plain ones inside each block after its floorplan and are stitched after its first placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n_*", "hresetn_*"]
+modes  = ["func"]
+reason = "both resets of every block are asynchronous pins, each synchronized into both clock domains inside the block"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n_*", "hresetn_*"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the pins drive the reset logic directly while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_block_*.u_ahb_regs.config_request", "u_block_*.u_ahb_regs.config_ack", "u_block_*.u_ahb_regs.status_request", "u_block_*.u_ahb_regs.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status crossings in every block"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_block_*.u_ahb_regs.config_hold", "u_block_*.u_ahb_regs.status_hold"]
+reason = "holding registers that change only while no transfer is outstanding; loaded on the synchronized request"
+
+# Supply feed from the bump array: each rail's bumps lie 50 um apart, and each
+# 16 um pad feeds the M9 straps of its net under it (scripts/bump_sources.py)
+[power]
+sources.VDD = [
+    ["M9", 6.540, 10.120], ["M9", 14.540, 10.120], ["M9", 62.540, 10.120],
+    ["M9", 70.540, 10.120], ["M9", 110.540, 10.120], ["M9", 118.540, 10.120],
+    ["M9", 158.540, 10.120], ["M9", 166.540, 10.120], ["M9", 206.540, 10.120],
+    ["M9", 214.540, 10.120], ["M9", 6.540, 60.120], ["M9", 14.540, 60.120],
+    ["M9", 62.540, 60.120], ["M9", 70.540, 60.120], ["M9", 110.540, 60.120],
+    ["M9", 118.540, 60.120], ["M9", 158.540, 60.120], ["M9", 166.540, 60.120],
+    ["M9", 206.540, 60.120], ["M9", 214.540, 60.120], ["M9", 6.540, 110.120],
+    ["M9", 14.540, 110.120], ["M9", 62.540, 110.120], ["M9", 70.540, 110.120],
+    ["M9", 110.540, 110.120], ["M9", 118.540, 110.120], ["M9", 158.540, 110.120],
+    ["M9", 166.540, 110.120], ["M9", 206.540, 110.120], ["M9", 214.540, 110.120],
+    ["M9", 6.540, 160.120], ["M9", 14.540, 160.120], ["M9", 62.540, 160.120],
+    ["M9", 70.540, 160.120], ["M9", 110.540, 160.120], ["M9", 118.540, 160.120],
+    ["M9", 158.540, 160.120], ["M9", 166.540, 160.120], ["M9", 206.540, 160.120],
+    ["M9", 214.540, 160.120], ["M9", 6.540, 210.120], ["M9", 14.540, 210.120],
+    ["M9", 62.540, 210.120], ["M9", 70.540, 210.120], ["M9", 110.540, 210.120],
+    ["M9", 118.540, 210.120], ["M9", 158.540, 210.120], ["M9", 166.540, 210.120],
+    ["M9", 206.540, 210.120], ["M9", 214.540, 210.120], ["M9", 6.540, 260.120],
+    ["M9", 14.540, 260.120], ["M9", 62.540, 260.120], ["M9", 70.540, 260.120],
+    ["M9", 110.540, 260.120], ["M9", 118.540, 260.120], ["M9", 158.540, 260.120],
+    ["M9", 166.540, 260.120], ["M9", 206.540, 260.120], ["M9", 214.540, 260.120],
+    ["M9", 6.540, 310.120], ["M9", 14.540, 310.120], ["M9", 62.540, 310.120],
+    ["M9", 70.540, 310.120], ["M9", 110.540, 310.120], ["M9", 118.540, 310.120],
+    ["M9", 158.540, 310.120], ["M9", 166.540, 310.120], ["M9", 206.540, 310.120],
+    ["M9", 214.540, 310.120], ["M9", 6.540, 360.120], ["M9", 14.540, 360.120],
+    ["M9", 62.540, 360.120], ["M9", 70.540, 360.120], ["M9", 110.540, 360.120],
+    ["M9", 118.540, 360.120], ["M9", 158.540, 360.120], ["M9", 166.540, 360.120],
+    ["M9", 206.540, 360.120], ["M9", 214.540, 360.120], ["M9", 6.540, 410.120],
+    ["M9", 14.540, 410.120], ["M9", 62.540, 410.120], ["M9", 70.540, 410.120],
+    ["M9", 110.540, 410.120], ["M9", 118.540, 410.120], ["M9", 158.540, 410.120],
+    ["M9", 166.540, 410.120], ["M9", 206.540, 410.120], ["M9", 214.540, 410.120],
+    ["M9", 6.540, 460.120], ["M9", 14.540, 460.120], ["M9", 62.540, 460.120],
+    ["M9", 70.540, 460.120], ["M9", 110.540, 460.120], ["M9", 118.540, 460.120],
+    ["M9", 158.540, 460.120], ["M9", 166.540, 460.120], ["M9", 206.540, 460.120],
+    ["M9", 214.540, 460.120], ["M9", 6.540, 510.120], ["M9", 14.540, 510.120],
+    ["M9", 62.540, 510.120], ["M9", 70.540, 510.120], ["M9", 110.540, 510.120],
+    ["M9", 118.540, 510.120], ["M9", 158.540, 510.120], ["M9", 166.540, 510.120],
+    ["M9", 206.540, 510.120], ["M9", 214.540, 510.120], ["M9", 6.540, 560.120],
+    ["M9", 14.540, 560.120], ["M9", 62.540, 560.120], ["M9", 70.540, 560.120],
+    ["M9", 110.540, 560.120], ["M9", 118.540, 560.120], ["M9", 158.540, 560.120],
+    ["M9", 166.540, 560.120], ["M9", 206.540, 560.120], ["M9", 214.540, 560.120],
+]
+sources.VSS = [
+    ["M9", 34.540, 35.120], ["M9", 42.540, 35.120], ["M9", 82.540, 35.120],
+    ["M9", 90.540, 35.120], ["M9", 138.540, 35.120], ["M9", 146.540, 35.120],
+    ["M9", 186.540, 35.120], ["M9", 194.540, 35.120], ["M9", 34.540, 85.120],
+    ["M9", 42.540, 85.120], ["M9", 82.540, 85.120], ["M9", 90.540, 85.120],
+    ["M9", 138.540, 85.120], ["M9", 146.540, 85.120], ["M9", 186.540, 85.120],
+    ["M9", 194.540, 85.120], ["M9", 34.540, 135.120], ["M9", 42.540, 135.120],
+    ["M9", 82.540, 135.120], ["M9", 90.540, 135.120], ["M9", 138.540, 135.120],
+    ["M9", 146.540, 135.120], ["M9", 186.540, 135.120], ["M9", 194.540, 135.120],
+    ["M9", 34.540, 185.120], ["M9", 42.540, 185.120], ["M9", 82.540, 185.120],
+    ["M9", 90.540, 185.120], ["M9", 138.540, 185.120], ["M9", 146.540, 185.120],
+    ["M9", 186.540, 185.120], ["M9", 194.540, 185.120], ["M9", 34.540, 235.120],
+    ["M9", 42.540, 235.120], ["M9", 82.540, 235.120], ["M9", 90.540, 235.120],
+    ["M9", 138.540, 235.120], ["M9", 146.540, 235.120], ["M9", 186.540, 235.120],
+    ["M9", 194.540, 235.120], ["M9", 34.540, 285.120], ["M9", 42.540, 285.120],
+    ["M9", 82.540, 285.120], ["M9", 90.540, 285.120], ["M9", 138.540, 285.120],
+    ["M9", 146.540, 285.120], ["M9", 186.540, 285.120], ["M9", 194.540, 285.120],
+    ["M9", 34.540, 335.120], ["M9", 42.540, 335.120], ["M9", 82.540, 335.120],
+    ["M9", 90.540, 335.120], ["M9", 138.540, 335.120], ["M9", 146.540, 335.120],
+    ["M9", 186.540, 335.120], ["M9", 194.540, 335.120], ["M9", 34.540, 385.120],
+    ["M9", 42.540, 385.120], ["M9", 82.540, 385.120], ["M9", 90.540, 385.120],
+    ["M9", 138.540, 385.120], ["M9", 146.540, 385.120], ["M9", 186.540, 385.120],
+    ["M9", 194.540, 385.120], ["M9", 34.540, 435.120], ["M9", 42.540, 435.120],
+    ["M9", 82.540, 435.120], ["M9", 90.540, 435.120], ["M9", 138.540, 435.120],
+    ["M9", 146.540, 435.120], ["M9", 186.540, 435.120], ["M9", 194.540, 435.120],
+    ["M9", 34.540, 485.120], ["M9", 42.540, 485.120], ["M9", 82.540, 485.120],
+    ["M9", 90.540, 485.120], ["M9", 138.540, 485.120], ["M9", 146.540, 485.120],
+    ["M9", 186.540, 485.120], ["M9", 194.540, 485.120], ["M9", 34.540, 535.120],
+    ["M9", 42.540, 535.120], ["M9", 82.540, 535.120], ["M9", 90.540, 535.120],
+    ["M9", 138.540, 535.120], ["M9", 146.540, 535.120], ["M9", 186.540, 535.120],
+    ["M9", 194.540, 535.120],
+]
