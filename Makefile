@@ -12,7 +12,7 @@ STAGE  := python3 flow/stage.py
 LOGS   := $(BUILD)/logs
 FLOW_ENV := env BUILD_DIR=$(BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
 
-.PHONY: all synth floorplan pdn place cts route final test clean
+.PHONY: all synth floorplan pdn place cts route final gds views test clean
 
 all: place
 
@@ -45,5 +45,101 @@ place: pdn
 	    --out $(BUILD)/place.odb -- \
 	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -40 $(LOGS)/place.log; exit 1)'
 
+netlist: place
+	$(STAGE) $(BUILD)/stamps/netlist --in $(BUILD)/place.odb flow/write_netlist.tcl \
+	    --out $(BUILD)/place.v -- \
+	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/write_netlist.tcl > $(LOGS)/netlist.log 2>&1 || (tail -40 $(LOGS)/netlist.log; exit 1)'
+
+include tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: netlist ci
+
+ci:
+	scripts/ci.sh
+
+cts: place
+	$(STAGE) $(BUILD)/stamps/cts --in $(BUILD)/place.odb $(SDC) flow/platform.tcl flow/cts.tcl \
+	    --out $(BUILD)/cts.odb -- \
+	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -40 $(LOGS)/cts.log; exit 1)'
+
+route: cts
+	$(STAGE) $(BUILD)/stamps/route --in $(BUILD)/cts.odb $(SDC) flow/platform.tcl flow/route.tcl \
+	    --out $(BUILD)/route.odb -- \
+	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -40 $(LOGS)/route.log; exit 1)'
+
+final: route
+	$(STAGE) $(BUILD)/stamps/final --in $(BUILD)/route.odb $(SDC) flow/platform.tcl flow/finish.tcl \
+	    --out $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/tumut_cmd.lef $(BUILD)/tumut_cmd.spef -- \
+	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(LOGS)/final.log 2>&1 || (tail -40 $(LOGS)/final.log; exit 1)'
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, and a Liberty view a corner, each in its own session
+# ----------------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+             $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+gds: final
+	$(STAGE) $(BUILD)/stamps/gds --in $(BUILD)/final.def flow/gds.py --out $(BUILD)/final.gds -- \
+	    klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.gds \
+	    -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+views: final
+	for corner in slow typical fast; do \
+	    $(STAGE) $(BUILD)/stamps/view_$$corner --in $(BUILD)/route.odb $(BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
+	        --out $(BUILD)/tumut_cmd_$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').lib -- \
+	        sh -c "env BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Column: four abutted copies of the block
+# ============================================================================
+
+COLUMN       := tumut_column
+COLUMN_BUILD := build/$(COLUMN)
+COLUMN_LOGS  := $(COLUMN_BUILD)/logs
+COLUMN_SDC   := constraints/tumut_column.sdc
+COLUMN_RTL   := rtl/tumut_column.sv
+BLOCK_LEF    := $(BUILD)/$(BLOCK).lef
+BLOCK_GDS    := $(BUILD)/final.gds
+BLOCK_LIBS   := $(BUILD)/$(BLOCK)_SS.lib $(BUILD)/$(BLOCK)_TT.lib $(BUILD)/$(BLOCK)_FF.lib
+COLUMN_KIT   := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: column_synth column column_feedthrough column_early
+
+# The block's outputs are read as they stand; the column never rebuilds them
+column_synth:
+	@mkdir -p $(COLUMN_LOGS)
+	$(STAGE) $(COLUMN_BUILD)/stamps/synth --in rtl/files.f $(RTL) $(COLUMN_RTL) $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk \
+	    --out $(COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) rtl/files.f $(COLUMN_RTL) $(COLUMN_SDC) $(COLUMN_BUILD)/synth.v \
+	        $(COLUMN_BUILD)/reports/synth $(THREADS) > $(COLUMN_LOGS)/synth.log 2>&1 || (tail -40 $(COLUMN_LOGS)/synth.log; exit 1)'
+
+column: column_synth
+	$(STAGE) $(COLUMN_BUILD)/stamps/layout --in $(COLUMN_BUILD)/synth.v $(BLOCK_LEF) flow/column.tcl \
+	    --out $(COLUMN_BUILD)/final.def $(COLUMN_BUILD)/final.odb -- \
+	    sh -c 'env BUILD_DIR=$(COLUMN_BUILD) BLOCK_LEF=$(BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(COLUMN_LOGS)/layout.log 2>&1 \
+	        || (tail -40 $(COLUMN_LOGS)/layout.log; exit 1)'
+	$(STAGE) $(COLUMN_BUILD)/stamps/gds --in $(COLUMN_BUILD)/final.def $(BLOCK_LEF) $(BLOCK_GDS) flow/column_gds.py \
+	    --out $(COLUMN_BUILD)/final.gds -- \
+	    klayout -zz -r flow/column_gds.py -rd def_file=$(COLUMN_BUILD)/final.def -rd gds_file=$(COLUMN_BUILD)/final.gds \
+	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(BLOCK_LEF)" \
+	    -rd block_gds=$(BLOCK_GDS) -rd block=$(BLOCK)
+	python3 scripts/bump_sources.py $(COLUMN_BUILD)/final.def --check signoff/$(COLUMN).toml
+
+column_feedthrough: column_synth
+	env COLUMN_NETLIST=$(COLUMN_BUILD)/synth.v BLOCK_LIBS="$(BLOCK_LIBS)" \
+	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+column_early: column_synth
+	signoff run signoff/$(COLUMN).toml --early $(COLUMN_BUILD)/synth.v --out build/signoff_early/$(COLUMN)

@@ -64,7 +64,11 @@ set_timing_derate -late  1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, which would otherwise be
+# counted into every arc of the view
+if {![info exists ::env(VIEW_CORNER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {res_valid res_data[*]}]
 
@@ -77,8 +81,15 @@ set compute_side [at_mean_arrival clk]
 set job_inputs [get_ports {job_valid job_data[*]}]
 set_input_delay  {*}$compute_side -max 400 $job_inputs
 set_input_delay  {*}$compute_side -min 0   $job_inputs
-set_output_delay {*}$compute_side -max 400 [get_ports job_ready]
-set_output_delay {*}$compute_side -min 0   [get_ports job_ready]
+# The job stream's 400 ps holds in the functional mode; in shift mode the
+# ready output falls under the block's general 450 ps output budget
+if {$mode eq "shift"} {
+    set ready_budget 450
+} else {
+    set ready_budget 400
+}
+set_output_delay {*}$compute_side -max $ready_budget [get_ports job_ready]
+set_output_delay {*}$compute_side -min 0             [get_ports job_ready]
 
 set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$compute_side -max 450 $result_outputs

@@ -90,19 +90,26 @@ foreach {name width} {haddr 12 htrans 2 hwrite 1 hsize 3 hwdata 32 hready 1 sel 
     }
 }
 
-set feedthrough_x 5.0
-set feedthrough_step 0.24
-set vertical_pin {0.048 0.3}
+# Pins are one wire wide, centred on a track (M4 and M5: 0.048 um pitch
+# from 0.012 um) and drawn inside the die from its edge, or the router
+# leaves width and off-grid markers on them
+proc on_track {value} {
+    expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
+}
+
+set feedthrough_x [on_track 5.0]
+set feedthrough_step [expr {5 * 0.048}]
+set vertical_pin {0.024 0.3}
 foreach bit $request_bits {
-    place_pin -pin_name ahb_in_$bit  -layer M5 -location [list $feedthrough_x 0] -pin_size $vertical_pin
-    place_pin -pin_name ahb_out_$bit -layer M5 -location [list $feedthrough_x $die_height] -pin_size $vertical_pin
+    place_pin -pin_name ahb_in_$bit  -layer M5 -location [list $feedthrough_x 0.15] -pin_size $vertical_pin
+    place_pin -pin_name ahb_out_$bit -layer M5 -location [list $feedthrough_x [expr {$die_height - 0.15}]] -pin_size $vertical_pin
     set feedthrough_x [expr {$feedthrough_x + $feedthrough_step}]
 }
 
 # Clocks: clk enters at the middle of the west edge, hclk near the registers
-set horizontal_pin {0.3 0.048}
-place_pin -pin_name clk  -layer M4 -location [list 0 [snap [expr {$die_height / 2}] $pin_pitch]] -pin_size $horizontal_pin
-place_pin -pin_name hclk -layer M4 -location [list 0 12.0] -pin_size $horizontal_pin
+set horizontal_pin {0.3 0.024}
+place_pin -pin_name clk  -layer M4 -location [list 0.15 [on_track [expr {$die_height / 2}]]] -pin_size $horizontal_pin
+place_pin -pin_name hclk -layer M4 -location [list 0.15 [on_track 12.0]] -pin_size $horizontal_pin
 
 # West edge groups, south to north: fabric response and resets, scan, jobs
 proc port_names {patterns} {

@@ -1,0 +1,38 @@
+# ============================================================================
+# views.tcl : Liberty timing view of the block at one corner
+# ============================================================================
+# One corner a session, since with several loaded the fast view takes the
+# slow clock-to-output. The constraints are read without the driving cell,
+# whose delay would otherwise be counted into every arc.
+
+set corner $::env(VIEW_CORNER)
+set tag    [dict get {slow SS typical TT fast FF} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library  $platform/lib/NLDM
+set build    $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+foreach vt {L R} {
+    set flavour ${vt}VT
+    read_liberty $library/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    read_liberty $library/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty $library/$macro.lib
+}
+
+read_db $build/route.odb
+read_spef $build/tumut_cmd.spef
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc constraints/tumut_cmd.sdc
+
+write_timing_model -library_name tumut_cmd_$tag -cell_name tumut_cmd $build/tumut_cmd_$tag.lib
