@@ -21,8 +21,16 @@ module tumut_cmd_tb;
   real  clk_period = 1.0;
   logic clk        = 1'b0;
   logic hclk       = 1'b0;
-  logic rst_n      = 1'b0;
-  logic hresetn    = 1'b0;
+  logic rst_n      = 1'b1;
+  logic hresetn    = 1'b1;
+
+  // Both resets fall just after time zero, so that the synchronizers see an
+  // asserting edge before the first clock edge, whatever state they start in.
+  initial begin
+    #0.05;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -134,12 +142,14 @@ module tumut_cmd_tb;
   int transfers_done  = 0;
   int feedthrough_checks = 0;
   int resets_applied  = 0;
+  int fabric_resets   = 0;
+  int beats_in_fabric_reset = 0;
   int release_offers  = 0;
 
   task automatic finish_bench();
-    $display("SUMMARY %s: %0d results checked, %0d matched, %0d jobs dropped, %0d beats dropped, %0d AHB transfers, %0d feedthrough samples, %0d compute resets",
+    $display("SUMMARY %s: %0d results checked, %0d matched, %0d jobs dropped, %0d beats dropped, %0d AHB transfers, %0d feedthrough samples, %0d compute and %0d fabric resets",
              test_name, results_checked, results_matched, jobs_dropped, beats_dropped,
-             transfers_done, feedthrough_checks, resets_applied);
+             transfers_done, feedthrough_checks, resets_applied, fabric_resets);
     if (errors > ERROR_LIMIT)
       $display("(%0d errors, the first %0d shown)", errors, ERROR_LIMIT);
     if (errors == 0)
@@ -329,12 +339,13 @@ module tumut_cmd_tb;
     results_checked++;
     results_since_reset++;
     last_count_change = cycle;
+    if (job.job >= 0 && job.job < job_outcome.size())
+      job_outcome[job.job] = OUTCOME_RESULT;
     if (job.job < 0 || job.job >= expected.size()) begin
       fail($sformatf("result %h for a job with no expected line", seen));
       return;
     end
     want = expected[job.job];
-    job_outcome[job.job] = OUTCOME_RESULT;
     if (seen !== want)
       fail($sformatf("%s job %0d (N=%0d): res_data %h, expected %h\n      seen     %s\n      expected %s",
                      case_name, job.job, job.n, seen, want, result_text(seen), result_text(want)));
@@ -345,6 +356,8 @@ module tumut_cmd_tb;
   function automatic void accept_beat();
     int next_section;
     last_progress = cycle;
+    if (!hresetn)
+      beats_in_fabric_reset++;
     if (frame_remaining == 0) begin
       if (job_data[127] !== 1'b1) begin
         beats_dropped++;
@@ -400,6 +413,10 @@ module tumut_cmd_tb;
       result_seen = 1'b1;
       if (jobs_inside.size() == 0 || jobs_inside[0].due < 0)
         fail($sformatf("res_valid with no job outstanding (res_data %s)", result_text(res_data)));
+      else if (jobs_inside[0].due > cycle)
+        fail($sformatf("res_valid with no job due: %s job %0d (N=%0d) is due in %0d cycles (res_data %s)",
+                       case_name, jobs_inside[0].job, jobs_inside[0].n, jobs_inside[0].due - cycle,
+                       result_text(res_data)));
       else begin
         if (jobs_inside[0].due != cycle)
           fail($sformatf("%s job %0d (N=%0d): res_valid %0d cycles after its last luma beat, expected %0d",
@@ -715,8 +732,6 @@ module tumut_cmd_tb;
   // Resets
   // ==========================================================================
 
-  int fabric_resets = 0;
-
   // hresetn rises inside the address phase that the master drives at the
   // same falling edge
   bit release_armed = 1'b0;
@@ -760,6 +775,20 @@ module tumut_cmd_tb;
     wait_config_idle("fabric reset");
     check_registers("after fabric reset");
   endtask
+
+  // The source goes on with the beats of the current job while a fabric
+  // reset runs, and waits for it before a header, a write or another reset.
+  bit fabric_reset_request = 1'b0;
+  bit fabric_reset_busy    = 1'b0;
+
+  initial begin : fabric_reset_process
+    forever begin
+      wait (fabric_reset_request);
+      fabric_reset_request = 1'b0;
+      fabric_reset_sequence();
+      fabric_reset_busy = 1'b0;
+    end
+  end
 
   // rst_n alone; STATUS and the configuration are read while it is low
   task automatic compute_reset_pulse(string where);
@@ -817,6 +846,22 @@ module tumut_cmd_tb;
   // a fabric reset, then two writes whose copy is still in flight when the
   // case's own reset falls. No header is accepted in between, so the model
   // results stay valid.
+  // Beats without bit 127 where a header is expected are dropped by the
+  // block and skipped by the model, so they can go between any two jobs.
+  int strays_inserted = 0;
+
+  function automatic void insert_stray_beats();
+    logic [127:0] stray;
+    for (int i = commands.size() - 1; i >= 0; i--)
+      if (commands[i].kind == COMMAND_BEAT && commands[i].data[127] && random_below(3) == 0)
+        repeat (1 + random_below(3)) begin
+          stray = {random_word(), random_word(), random_word(), random_word()};
+          stray[127] = 1'b0;
+          commands.insert(i, '{kind: COMMAND_BEAT, data: stray, job: -1});
+          strays_inserted++;
+        end
+  endfunction
+
   function automatic void inject_writes_before_reset();
     foreach (commands[i])
       if (commands[i].kind == COMMAND_RESET) begin
@@ -833,6 +878,13 @@ module tumut_cmd_tb;
     driver_done = 1'b0;
     @(posedge clk);
     for (position = 0; position < commands.size(); position++) begin
+      if (fabric_reset_busy && (commands[position].kind != COMMAND_BEAT ||
+                                commands[position].data[127] || commands[position].job < 0)) begin
+        if (job_valid)
+          source_idle();
+        wait (!fabric_reset_busy);
+        @(posedge clk);
+      end
       case (commands[position].kind)
         COMMAND_BEAT:
           send_beat(commands[position].data, commands[position].job);
@@ -848,15 +900,14 @@ module tumut_cmd_tb;
           @(posedge clk);
         end
         COMMAND_RESET: begin
-          if (job_valid)
-            source_idle();
-          fabric_reset_sequence();
-          @(posedge clk);
+          fabric_reset_busy    = 1'b1;
+          fabric_reset_request = 1'b1;
         end
         default: ;
       endcase
     end
     source_idle();
+    wait (!fabric_reset_busy);
     driver_done = 1'b1;
   endtask
 
@@ -871,8 +922,8 @@ module tumut_cmd_tb;
     while (jobs_inside.size() > 0 && waited < 6000) begin
       @(posedge clk);
       waited++;
-      if (!counts_in_flight && jobs_inside.size() > 0 && jobs_inside[0].due > cycle + 100 &&
-          cycle - last_count_change > 150) begin
+      if (!counts_in_flight && jobs_inside.size() > 0 && jobs_inside[0].due > cycle + 60 &&
+          cycle - last_count_change > 100) begin
         counts_in_flight = 1'b1;
         read_expect(ADDR_JOB_COUNT, {16'(results_since_reset), 16'(headers_since_reset)},
                     "JOB_COUNT with a job inside");
@@ -1307,6 +1358,8 @@ module tumut_cmd_tb;
     load_case(case_to_run);
     if (write_resets)
       inject_writes_before_reset();
+    if (stalls)
+      insert_stray_beats();
     watchdog_ns = $realtime + case_time_ns();
     traffic_start = 1'b1;
     wait (driver_done);
@@ -1327,8 +1380,12 @@ module tumut_cmd_tb;
     end
     if (fabric_resets_expected && fabric_resets == 0)
       fail("the case has no fabric reset");
+    if ((fabric_resets_expected || write_resets) && beats_in_fabric_reset == 0)
+      fail("no beat was accepted while hresetn was low");
     if (write_resets && (fabric_resets < 2 || resets_applied != 1))
       fail($sformatf("%0d fabric and %0d compute resets applied, expected 2 and 1", fabric_resets, resets_applied));
+    if (!compute_resets && !write_resets && beats_dropped != strays_inserted)
+      fail($sformatf("%0d beats dropped, %0d stray beats sent", beats_dropped, strays_inserted));
     if (results_checked == 0)
       fail("no result was checked");
     finish_bench();
