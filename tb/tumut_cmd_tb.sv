@@ -215,6 +215,8 @@ module tumut_cmd_tb;
     string        line;
     int           remaining;
     int           declared[$];
+    int           declared_tag[$];
+    int           header_tag[$];
     int           fields;
     logic [127:0] beat;
     logic [11:0]  address;
@@ -243,6 +245,7 @@ module tumut_cmd_tb;
         "J": begin
           fields = $sscanf(line, "J %d %d", n, tag);
           declared.push_back(n);
+          declared_tag.push_back(tag);
         end
         "B": begin
           fields = $sscanf(line, "B %h", beat);
@@ -255,6 +258,7 @@ module tumut_cmd_tb;
           end else if (beat[127]) begin
             n = block_size(beat[1:0]);
             job_size.push_back(n);
+            header_tag.push_back(int'(beat[30:25]));
             job_outcome.push_back(OUTCOME_WAITING);
             job = job_size.size() - 1;
             remaining = job_beats(n) - 1;
@@ -279,8 +283,9 @@ module tumut_cmd_tb;
       fail($sformatf("%s: %0d J lines but %0d framed jobs", name, declared.size(), job_size.size()));
     else
       foreach (declared[i])
-        if (declared[i] != job_size[i])
-          fail($sformatf("%s: job %0d declared N=%0d, header says N=%0d", name, i, declared[i], job_size[i]));
+        if (declared[i] != job_size[i] || declared_tag[i] != header_tag[i])
+          fail($sformatf("%s: job %0d declared N=%0d tag %0d, header says N=%0d tag %0d",
+                         name, i, declared[i], declared_tag[i], job_size[i], header_tag[i]));
 
     file = $fopen({"tests/cases/", name, "/expected.txt"}, "r");
     if (file == 0) begin
@@ -391,7 +396,7 @@ module tumut_cmd_tb;
       fail($sformatf("beat of stimulus job %0d accepted inside job %0d", drive_job, jobs_inside[jobs_inside.size() - 1].job));
     if (frame_remaining == 0) begin
       jobs_inside[jobs_inside.size() - 1].last_luma_cycle = cycle;
-      jobs_inside[jobs_inside.size() - 1].due = cycle + result_latency(frame_n);
+      jobs_inside[jobs_inside.size() - 1].due = cycle + longint'(result_latency(frame_n));
     end
   endfunction
 
@@ -746,8 +751,6 @@ module tumut_cmd_tb;
   // the two-cycle ERROR. The last one is placed in its address phase before
   // hresetn rises, so the first edge after the rise samples it.
   task automatic fabric_reset_sequence();
-    logic [31:0] value;
-
     fabric_resets++;
     ahb_lock();
     @(posedge hclk);
@@ -815,8 +818,6 @@ module tumut_cmd_tb;
   bit driver_done     = 1'b0;
   int writes_done     = 0;
   int position        = 0;
-  bit inject_writes   = 1'b0;
-  int beats_sent      = 0;
 
   // The source drives at falling edges and samples job_ready at rising ones
   task automatic source_idle();
@@ -839,7 +840,6 @@ module tumut_cmd_tb;
     do
       @(posedge clk);
     while (job_ready !== 1'b1);
-    beats_sent++;
   endtask
 
   // Before the case's first fabric reset: one write with its copy finished,

@@ -2,6 +2,8 @@
 // tumut_tb_pkg.sv : testbench constants, register map and helpers
 // ============================================================================
 
+`timescale 1ns/1ps
+
 package tumut_tb_pkg;
 
   // ==========================================================================
