@@ -1165,9 +1165,18 @@ module tumut_cmd_tb;
       fail($sformatf("JOINT_CTRL after a write to another slave: 0x%08h, expected 0x%08h", op_rdata[4], shadow[2]));
     check_registers("after transfers to other slaves");
 
-    // Defaults again, then jobs
+    // Defaults again by back-to-back writes, the first of two to CAND_MASK
+    // overwritten at once, then jobs that must see the defaults
+    ahb_lock();
+    ahb_add(1'b1, ADDR_CAND_MASK, 32'h0000_0001);
     for (int i = 1; i <= 6; i++)
-      write_okay(12'(4 * i), RESET_VALUE[i]);
+      ahb_add(1'b1, 12'(4 * i), RESET_VALUE[i]);
+    ahb_run();
+    for (int i = 0; i < op_count; i++)
+      if (op_error[i] !== 1'b0)
+        fail($sformatf("back-to-back write %0d of the defaults: response %b", i, op_error[i]));
+    ahb_unlock();
+    shadow_reset();
     wait_config_idle("defaults restored");
     check_registers("defaults restored");
   endtask
