@@ -68,14 +68,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=mix",
+      "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=workload",
       "+test=overlap",
-      "+test=edge",
-      "+test=rst_compute +seed=3",
+      "+test=rst_compute",
       "+test=rst_fabric",
       "+test=config_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=edge"
     ]
   },
   "spec": "doc/plan.rst",
