@@ -80,9 +80,9 @@ proc touches {first second} {
 # Column pins on the blocks' boundary pins
 # ----------------------------------------------------------------------------
 
-# Each column port meets exactly one block pin on the column's edge. Its pin
-# is that shape clipped to the die, since the blocks' placed pins straddle
-# their own edge by half their length.
+# Each column port meets exactly one block pin on the column's edge, and its
+# pin is that shape. The shape is clipped to the die, so that a block pin
+# drawn across its own edge cannot put a column pin outside.
 set die [$chip getDieArea]
 set pins_made 0
 foreach bterm [$chip getBTerms] {
