@@ -38,8 +38,8 @@ set_clock_uncertainty -hold  10 [get_clocks hclk]
 # ----------------------------------------------------------------------------
 
 # Functional mode holds the scan enable and test mode low. Shift mode holds
-# both high, with the resets inactive, since test mode takes the reset pins
-# straight to the reset logic. The layout flow leaves scan_en free, so that
+# both high, with the reset pins inactive, so that nothing but the shifted
+# pattern moves the registers. The layout flow leaves scan_en free, so that
 # shift paths get hold repair along with func paths.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]

@@ -568,7 +568,9 @@ flip-flop except the reset synchronizers is on one of eight scan chains:
 chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``. Clock gates (the
 kit's integrated clock gate) sit on the reference register file, the parameter
 sets, the SATD row buffers and the predictor lanes, with their test enable on
-``scan_en``. Memory enables are forced off while ``scan_en`` is high.
+``scan_en``. Memory enables are forced off while ``scan_en`` is high. In
+test mode the reset synchronizers hold both domains out of reset, and the
+shift mode holds the reset pins inactive.
 
 10. Floorplan
 =============

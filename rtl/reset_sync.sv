@@ -22,7 +22,9 @@ module reset_sync (
     end
   end
 
-  // Test mode hands the pin straight to the domain
-  assign rst_n_out = test_mode ? async_rst_n : second_stage;
+  // Test mode holds the domain out of reset. A bypass mux that handed the
+  // pin to the domain let synthesis build a consensus term that carried the
+  // raw pin past the synchronizer in functional mode.
+  assign rst_n_out = second_stage | test_mode;
 
 endmodule

@@ -47,12 +47,6 @@ modes  = ["func"]
 reason = "both resets are asynchronous pins, each synchronized into both clock domains"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pins drive the reset logic directly while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_regs.config_request", "u_ahb_regs.config_ack", "u_ahb_regs.status_request", "u_ahb_regs.status_ack"]
 reason = "four-phase request and acknowledge of the configuration and status crossings"
