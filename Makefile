@@ -143,3 +143,9 @@ column_feedthrough: column_synth
 
 column_early: column_synth
 	signoff run signoff/$(COLUMN).toml --early $(COLUMN_BUILD)/synth.v --out build/signoff_early/$(COLUMN)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk
