@@ -86,16 +86,27 @@ $(SCAN)/cells.v: $(CHECK_BLOCK)/final.v tests/scan/models.py $(SCAN_GIVEN)
 	@mkdir -p $(SCAN)
 	python3 tests/scan/models.py $< --out $(SCAN) --given $(SCAN_GIVEN)
 
-# The netlist takes about three minutes to build
+# The netlist takes about four minutes to build for two-state runs
 $(SCAN)/obj/Vscan_tb: tests/scan/scan_tb.sv $(CHECK_BLOCK)/final.v $(SCAN)/cells.v $(SCAN_GIVEN)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	    --top-module scan_tb -Mdir $(SCAN)/obj -j 4 \
 	    tests/scan/scan_tb.sv $(CHECK_BLOCK)/final.v $(SCAN)/cells.v $(SCAN)/extra.v $(SCAN_GIVEN) \
 	    > $(SCAN)/build.log 2>&1 || (tail -20 $(SCAN)/build.log; echo "FAIL scan_shift: build failed"; exit 1)
+	touch $@
 
-scan_shift: $(SCAN)/obj/Vscan_tb
+# Four states from an unknown start, then two states from a random one
+scan_shift: $(SCAN)/cells.v $(SCAN)/obj/Vscan_tb
 	python3 tests/scan/chains.py $(CHECK_BLOCK)/final.v --plusargs $(SCAN)/chains.args
-	$(SCAN)/obj/Vscan_tb $$(cat $(SCAN)/chains.args) +verilator+rand+reset+2 > $(SCAN)/run.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL)|^chain' $(SCAN)/run.log; \
-	    test $$status -eq 0 -a $$(grep -c '^PASS scan shift' $(SCAN)/run.log) -eq 8 \
-	    || { echo "FAIL scan_shift: see $(SCAN)/run.log"; exit 1; }
+	@failed=0; for run in four_state two_state; do \
+	    log=$(SCAN)/$$run.log; \
+	    if [ $$run = four_state ]; then \
+	        $(SIMULATE_GATES) tests/scan/scan_tb.sv $(CHECK_BLOCK)/final.v $(SCAN)/cells.v $(SCAN)/extra.v \
+	            $(SCAN_GIVEN) --top scan_tb $$(cat $(SCAN)/chains.args) > $$log 2>&1; \
+	    else \
+	        $(SCAN)/obj/Vscan_tb $$(cat $(SCAN)/chains.args) +verilator+rand+reset+2 > $$log 2>&1; \
+	    fi; status=$$?; \
+	    sed -n "s/^\(PASS\|FAIL\) scan shift/\1 scan_shift $$run/p; /^chain /p" $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS scan shift' $$log) -ne 8 ]; then \
+	        echo "FAIL scan_shift $$run: exit $$status, see $$log"; failed=1; \
+	    fi; \
+	done; exit $$failed
