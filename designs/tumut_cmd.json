@@ -76,7 +76,8 @@
       "+test=rst_fabric",
       "+test=config_reset",
       "+test=regs",
-      "+test=edge"
+      "+test=edge",
+      "+test=far_reference"
     ]
   },
   "spec": "doc/plan.rst",

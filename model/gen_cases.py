@@ -13,7 +13,7 @@ if __package__ in (None, ""):
 
 from model.block import CAND_MASK, CODING_BITS, ID, JOINT_CTRL, MODE_BITS0, MODE_BITS1, MODE_BITS2, STATUS
 from model.job import Job
-from model.predict import ANGLE
+from model.predict import ANGLE, predict_intra
 from model.stimulus import write_case
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -385,12 +385,42 @@ def case_edge():
     ]
 
 
+def case_far_reference():
+    rng = random.Random(0x0FA5)
+
+    # Angular modes that reach the far references
+    modes = {
+        32: [2, 3, 10, 13, 53, 58, 66],
+        16: [2, 5, 56, 66],
+    }
+
+    # Each mode runs on a random reference line and then on its complement,
+    # so every bit of every reference sample is seen at both levels. The
+    # originals equal the derived-mode prediction, whose cost is then the
+    # rate alone and moves with any reference sample the mode reads.
+    items = []
+    tag = 0
+    for n in (32, 16):
+        for mode in modes[n]:
+            lines = {plane: [rng.randrange(1024) for _ in range(4 * n + 1)] for plane in ("cb", "cr")}
+            for flip in (0, 1023):
+                job = make_job(rng, n, mode, rng.randrange(256, 4096), tag, 2 * n, 2 * n)
+                job.neighbour_cb = [sample ^ flip for sample in lines["cb"]]
+                job.neighbour_cr = [sample ^ flip for sample in lines["cr"]]
+                job.original_cb = predict_intra(mode, *job.references("cb"), n)
+                job.original_cr = predict_intra(mode, *job.references("cr"), n)
+                items.append(("job", job))
+                tag += 1
+    return items
+
+
 CASE_BUILDERS = {
-    "mix":          case_mix,
-    "workload":     case_workload,
-    "overlap":      case_overlap,
-    "fabric_reset": case_fabric_reset,
-    "edge":         case_edge,
+    "mix":           case_mix,
+    "workload":      case_workload,
+    "overlap":       case_overlap,
+    "fabric_reset":  case_fabric_reset,
+    "edge":          case_edge,
+    "far_reference": case_far_reference,
 }
 
 

@@ -1308,6 +1308,9 @@ module tumut_cmd_tb;
         fail($sformatf("workload job %0d is %0dx%0d", i, job_size[i], job_size[i]));
     if (result_cycles.size() < 5)
       fail($sformatf("workload gave %0d results, too few for a steady state", result_cycles.size()));
+    if (largest > SUSTAINED_CYCLES_16X16)
+      fail($sformatf("16x16 jobs at full rate: %0d cycles between results, more than the sustained %0d",
+                     largest, SUSTAINED_CYCLES_16X16));
     $display("FIGURE job_cycles_16x16 %0d", largest);
   endtask
 
@@ -1345,15 +1348,16 @@ module tumut_cmd_tb;
 
     fabric_resets_expected = 1'b0;
     case (test_name)
-      "mix":          case_to_run = "mix";
-      "stalls":       begin case_to_run = "mix"; stalls = 1'b1; end
-      "workload":     case_to_run = "workload";
-      "overlap":      case_to_run = "overlap";
-      "edge":         case_to_run = "edge";
-      "rst_compute":  begin case_to_run = "mix"; compute_resets = 1'b1; end
-      "rst_fabric":   begin case_to_run = "fabric_reset"; fabric_resets_expected = 1'b1; end
-      "config_reset": begin case_to_run = "fabric_reset"; write_resets = 1'b1; end
-      "regs":         case_to_run = "overlap";
+      "mix":           case_to_run = "mix";
+      "stalls":        begin case_to_run = "mix"; stalls = 1'b1; end
+      "workload":      case_to_run = "workload";
+      "overlap":       case_to_run = "overlap";
+      "edge":          case_to_run = "edge";
+      "far_reference": case_to_run = "far_reference";
+      "rst_compute":   begin case_to_run = "mix"; compute_resets = 1'b1; end
+      "rst_fabric":    begin case_to_run = "fabric_reset"; fabric_resets_expected = 1'b1; end
+      "config_reset":  begin case_to_run = "fabric_reset"; write_resets = 1'b1; end
+      "regs":          case_to_run = "overlap";
       default: begin
         fail({"unknown test ", test_name});
         finish_bench();

@@ -95,6 +95,9 @@ package tumut_tb_pkg;
     endcase
   endfunction
 
+  // Longest gap between results of back-to-back 16 x 16 jobs at full rate
+  localparam int SUSTAINED_CYCLES_16X16 = 760;
+
   // Engine cycles of one job, for the watchdog estimate
   function automatic int engine_cycles(int n);
     return 11 * n * n / 4;
