@@ -73,8 +73,8 @@ def read_def(path, masters, sites):
     if not units:
         raise Unreadable("no UNITS DISTANCE MICRONS line")
 
-    # The core is the box around the rows; rows cut beside the memories
-    # leave gaps inside it but not at its edges
+    # The core is the box around the rows, since the rows cut beside the
+    # memories leave gaps inside it but not at its edges
     left = bottom = float("inf")
     right = top = float("-inf")
     for words in text.splitlines():

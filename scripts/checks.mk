@@ -1,8 +1,7 @@
 # ============================================================================
 # checks.mk : own checks of the layout beside the sign-off command
 # ============================================================================
-# The checks read the flow's outputs as they stand; no target here rebuilds
-# them.
+# The checks read the flow's outputs as they stand and rebuild none of them.
 
 CHECKS         := build/checks
 CHECK_BLOCK    := build/tumut_cmd

@@ -65,7 +65,7 @@ foreach clock {clk hclk} {
             exit 1
         }
 
-        # Memories sit on the register leaves; they are shown, not judged
+        # Memories hang on register leaves and are shown, not judged
         if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
             set macro_latest [expr {max($macro_latest, $arrival)}]
             incr macros

@@ -50,8 +50,8 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 # Parasitics coverage
 # ----------------------------------------------------------------------------
 
-# Drivers with no parasitics whose net has a load; an unloaded output, such as
-# a full adder's CON or an unused memory bit, carries none and is skipped
+# Drivers without parasitics whose net has a load. An unloaded output (a full
+# adder's CON, an unused memory bit) carries none.
 proc bare_drivers {} {
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     set bare {}

@@ -36,8 +36,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     library = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
 
-    # Liberty functions give every logic cell and flop; the clock gates and
-    # the physical cells have none and are written below
+    # Clock gates and physical cells have no Liberty function and are written
+    # below
     reads = []
     for flavour in ("LVT", "RVT", "SLVT"):
         for group, suffix in GROUPS:
