@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : sign-off groups, placement, layout checks and equivalence
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BLOCK=tumut_cmd
+THREADS=${THREADS:-4}
+BUILD=build/ci/$BLOCK
+SIGNOFF_OUT=build/signoff_ci
+
+# Sign-off groups run from the sources; mutants and coverage join this list
+# once their runs fit in the time of a landing
+SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
+
+passed=0
+timings=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if ! "$@"; then
+        timings+=("$(printf '%-22s %5d s  FAIL' "$name" $((SECONDS - start)))")
+        printf '%s\n' "${timings[@]}"
+        echo "$passed passed, 1 failed"
+        exit 1
+    fi
+    timings+=("$(printf '%-22s %5d s' "$name" $((SECONDS - start)))")
+    passed=$((passed + 1))
+}
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+step "signoff $BLOCK" signoff run signoff/$BLOCK.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/$BLOCK
+if [ -f signoff/tumut_column.toml ]; then
+    step "signoff tumut_column" signoff run signoff/tumut_column.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
+        --out $SIGNOFF_OUT/tumut_column
+fi
+
+# ----------------------------------------------------------------------------
+# Layout through placement, in a build folder of its own
+# ----------------------------------------------------------------------------
+
+rm -rf "$BUILD"
+step "place" make BUILD="$BUILD" THREADS="$THREADS" place
+step "floorplan and scan" python3 scripts/check_floorplan.py --def "$BUILD/place.def"
+step "equivalence" make BUILD="$BUILD" THREADS="$THREADS" equivalence
+step "signoff early" signoff run signoff/$BLOCK.toml --early "$BUILD/place.def" -j "$THREADS" \
+    --out $SIGNOFF_OUT/$BLOCK.early
+
+printf '%s\n' "${timings[@]}"
+echo "$passed passed, 0 failed"
