@@ -71,8 +71,10 @@ def run_side(tool, corner, side, table, log, settings):
         result = subprocess.run(shlex.split(tool) + [str(SCRIPT)], env=environment,
                                 stdout=output, stderr=subprocess.STDOUT, timeout=1800)
     if result.returncode != 0 or not table.exists():
-        tail = Path(log).read_text().splitlines()[-5:]
-        raise Unreadable(f"{side} session ended with {result.returncode} (see {log}): " + " | ".join(tail))
+        lines = Path(log).read_text().splitlines()
+        errors = [line for line in lines if "Error" in line] or lines[-1:]
+        raise Unreadable(f"{side} session ended with {result.returncode}: {errors[-1] if errors else 'no output'} "
+                         f"(see {log})")
 
 
 def compare(corner, flat, view):
