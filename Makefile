@@ -41,7 +41,7 @@ pdn: floorplan
 	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -40 $(LOGS)/pdn.log; exit 1)'
 
 place: pdn
-	$(STAGE) $(BUILD)/stamps/place --in $(BUILD)/pdn.odb $(SDC) flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl \
+	$(STAGE) $(BUILD)/stamps/place --in $(BUILD)/pdn.odb $(SDC) flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl flow/check_place.tcl \
 	    --out $(BUILD)/place.odb -- \
 	    sh -c '$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -40 $(LOGS)/place.log; exit 1)'
 

@@ -43,23 +43,48 @@ clock_tree_synthesis \
     -max_skew 50 \
     -apply_ndr half
 
-# The read register of each memory sits beside its pins: take the net that
-# clocks the first of them
+# Each memory gets a buffer of its own, fed from the net that feeds the leaf
+# buffer of its read register, so that the memory and its read register sit
+# on the same level of the tree. Hanging the memory on that leaf directly
+# loaded it past the clock slew limit.
+set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach {inst old_net} $memory_clocks {
-    set wrapper [string range [$inst getName] 0 [expr {[string last . [$inst getName]] - 1}]]
+    set name [$inst getName]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
     set leaf ""
     foreach candidate [$block getInsts] {
-        set name [$candidate getName]
-        if {[string match "$wrapper.read_data*" $name] && [$candidate findITerm CLK] ne "NULL"} {
+        if {[string match "$wrapper.read_data*" [$candidate getName]] && [$candidate findITerm CLK] ne "NULL"} {
             set leaf [[$candidate findITerm CLK] getNet]
             break
         }
     }
     if {$leaf eq "" || $leaf eq "NULL"} {
-        error "no read register clock found for [$inst getName]"
+        error "no read register clock found for $name"
     }
-    [$inst findITerm clk] connect $leaf
+
+    set parent ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        error "no clock buffer drives the read registers of $name"
+    }
+
+    set buffer [odb::dbInst_create $block $memory_buffer "${wrapper}.clock_buffer"]
+    set net [odb::dbNet_create $block "${wrapper}.memory_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+
+    set pin_box [[$inst findITerm clk] getBBox]
+    $buffer setLocation [expr {[$pin_box xMax] + 2500}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

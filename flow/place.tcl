@@ -33,6 +33,14 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Unconstrained ends, constraints that match nothing, illegal memories and
+# unconnected supplies stop the flow here, before the database is written
+source flow/check_place.tcl
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
