@@ -149,3 +149,12 @@ column_early: column_synth
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+# ============================================================================
+# Sign-off of both levels from a clean build
+# ============================================================================
+
+.PHONY: signoff
+
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

@@ -1,0 +1,28 @@
+..
+   ==========================================================================
+   README.rst : table of layout and sign-off runs
+   ==========================================================================
+
+==========
+Runs
+==========
+
+Each run below that decided something has a record in this folder. Slacks
+are at the slow corner for setup and the worst corner for hold, in ps. The
+flow's figures come from its own timing after the stage named. Overflow is
+global-route overflow, and DRC is the router's marker count.
+
+======  =======================  ==========  =========  ======  ========  =====  ========  ===========
+Run     Stage reached            WNS         TNS        Hold    Overflow  DRC    Cells     Record
+======  =======================  ==========  =========  ======  ========  =====  ========  ===========
+01      synthesis                n/a         n/a        n/a     n/a       n/a    76,230    01
+02      placement                -573.6      -573.6     n/a     n/a       n/a    76,230    02
+02b     placement (fixed SDC)    +10.4       0          n/a     n/a       n/a    76,230    02
+03      clock tree               -23.3       -925.6     +15.0   n/a       n/a    69,322    03
+03b     clock tree (fixed SDC)   +2.6        0          +2.0    n/a       n/a    69,322    03
+04      detailed route           +22.0       0          +12.2   0         336    69,322    04
+04b     detailed route (pins)    +20.1       0          +11.0   0         0      69,322    04
+05      sign-off                 +19.3       0          +10.3   0         0      69,322    05
+======  =======================  ==========  =========  ======  ========  =====  ========  ===========
+
+Area is in the records. Cells are those of the synthesized netlist.
