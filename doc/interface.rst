@@ -101,8 +101,10 @@ Only the listed field bits are stored. Other bits read 0.
 ``STATUS.compute_reset`` is 1 while the ``clk`` domain is in reset, as seen
 through the synchronizer of ``rst_n`` into ``hclk``. ``STATUS.cfg_pending`` is
 1 from any write to a configuration register (``CAND_MASK`` to
-``CODING_BITS``) until the ``clk`` domain has taken a copy that includes it,
-and after either reset until the copy of the current registers has arrived.
+``CODING_BITS``) that completes with OKAY until the ``clk`` domain has taken a
+copy that includes it, and after either reset until the copy of the current
+registers has arrived. Writes to other addresses and transfers that end with
+ERROR leave it as it is.
 A job whose header is accepted after ``cfg_pending`` has fallen uses the
 written values.
 
@@ -145,12 +147,13 @@ Register write while a header is accepted                   the order is free: t
 Configuration write between overlapping jobs                each job keeps the copy taken at its header, however long it
                                                             stays inside
 Transfer while ``hresetn`` is low                           ERROR, two cycles
-Transfer in the first cycles after ``hresetn`` rises        ERROR until the reset synchronizer releases (two ``hclk`` edges
-                                                            after the rise), then normal
+Transfer in the first cycles after ``hresetn`` rises        ERROR when its address phase is sampled at or before the second
+                                                            rising ``hclk`` edge after the rise, normal from the third
 Transfer while ``rst_n`` is low                             normal; ``STATUS.compute_reset`` reads 1
 ``hresetn`` while a configuration copy is in flight         the copy completes with the value that was being sent; the
                                                             defaults follow after the reset ends
-Job beat while ``rst_n`` is low                             not accepted (``job_ready`` low)
+Job beat while ``rst_n`` is low                             not accepted: ``job_ready`` and ``res_valid`` fall with ``rst_n``,
+                                                            through the asynchronous assertion of its synchronizer
 Job beat in the first cycle after ``rst_n`` rises           not accepted; ``job_ready`` rises once the configuration copy
                                                             has arrived, then beats up to the next header are dropped
 Job beat while ``hresetn`` is low                           accepted as usual, with the copy in effect in ``clk``

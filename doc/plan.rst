@@ -389,7 +389,9 @@ With ``MODE_BITS[c]`` and ``CODING_BITS[j]`` from the configuration::
 
 ``D[j]`` itself saturates at 2^24 - 1 before the rate is added. The
 candidate's cost is the least ``cost[c][j]``, and its coding the lowest j that
-gives it.
+gives it. With 10-bit samples a cost stays below about 8.4 million, so the
+saturation cannot be reached by a legal job. It is kept so that the result is
+defined for every input.
 
 6. Ranking and result
 =====================
@@ -550,7 +552,8 @@ The holding register changes only between transfers, and a load that has
 started always reads stable data, even when ``hresetn`` falls while the
 request is in flight. The request is dropped while either domain is in reset,
 and the acknowledge likewise. The ``hclk`` side marks the configuration for
-sending after every register write and after either reset ends.
+sending after every write to a configuration register and after either
+reset ends.
 ``STATUS.cfg_pending`` is high from a write until the copy of that write has
 been acknowledged. The data bits are bounded to 1.0 ns, well inside the
 two-flop request path.
