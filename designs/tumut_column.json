@@ -128,7 +128,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=column"
+      "+test=column",
+      "+test=workload",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",
