@@ -44,12 +44,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 
 # The fakerams carry their supplies as M4 stripes; M5 straps over each
-# macro pick them up and join the core grid's M6. They are twice as wide
-# and twice as dense as the core's, because the stacked small memories
-# dropped 0.61% through 0.12 um straps at a 2.16 um pitch.
+# macro pick them up and join the core grid's M6. They are 2.6 times as
+# wide and twice as dense as the core's, because the stacked small memories
+# dropped 0.61% through 0.12 um straps at a 2.16 um pitch, and still 0.502%
+# through 0.216 um straps at 1.08 um.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
     -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
