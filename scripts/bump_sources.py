@@ -4,10 +4,11 @@
 # ============================================================================
 """Usage: bump_sources.py DEF [--pdn flow/pdn.tcl] [--check CONFIG.toml]
 
-Each rail has bumps on a 50 um square grid, the VSS grid offset from the VDD
-grid by half a pitch in x and y, and the whole array centred on the die. A
-bump's 16 um pad lands on every M9 strap of its net whose centre line lies
-under the pad, so each such strap gets one feed point at the bump's y.
+Each rail has bumps on a 50 um square grid. The bumps stand in columns 50 um
+apart, VDD and VSS alternate every 25 um along each column, and the whole
+array is centred on the die. A bump's 16 um pad lands on every M9 strap of
+its net whose centre line lies under the pad, so each such strap gets one
+feed point at the bump's y.
 
 Without --check the [power] sources are printed as TOML. With it, the
 configuration's sources must equal them, and the exit code tells.
@@ -75,11 +76,11 @@ def axis(length):
 
 
 def sources(die, straps):
-    """{net: [[layer, x, y]]}: VDD where both grid steps are even, VSS where both are odd."""
+    """{net: [[layer, x, y]]}: bumps on every other column, VDD on even rows and VSS on odd ones."""
     found = {"VDD": [], "VSS": []}
     for row, y in enumerate(axis(die[1])):
         for column, x in enumerate(axis(die[0])):
-            if row % 2 != column % 2:
+            if column % 2:
                 continue
             net = "VDD" if row % 2 == 0 else "VSS"
             under = [centre for centre, *_ in straps[net] if abs(centre - x) < PAD / 2]

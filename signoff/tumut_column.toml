@@ -119,34 +119,41 @@ sources.VDD = [
     ["M9", 166.540, 560.120], ["M9", 206.540, 560.120], ["M9", 214.540, 560.120],
 ]
 sources.VSS = [
-    ["M9", 34.540, 35.120], ["M9", 42.540, 35.120], ["M9", 82.540, 35.120],
-    ["M9", 90.540, 35.120], ["M9", 138.540, 35.120], ["M9", 146.540, 35.120],
-    ["M9", 186.540, 35.120], ["M9", 194.540, 35.120], ["M9", 34.540, 85.120],
-    ["M9", 42.540, 85.120], ["M9", 82.540, 85.120], ["M9", 90.540, 85.120],
-    ["M9", 138.540, 85.120], ["M9", 146.540, 85.120], ["M9", 186.540, 85.120],
-    ["M9", 194.540, 85.120], ["M9", 34.540, 135.120], ["M9", 42.540, 135.120],
-    ["M9", 82.540, 135.120], ["M9", 90.540, 135.120], ["M9", 138.540, 135.120],
-    ["M9", 146.540, 135.120], ["M9", 186.540, 135.120], ["M9", 194.540, 135.120],
-    ["M9", 34.540, 185.120], ["M9", 42.540, 185.120], ["M9", 82.540, 185.120],
-    ["M9", 90.540, 185.120], ["M9", 138.540, 185.120], ["M9", 146.540, 185.120],
-    ["M9", 186.540, 185.120], ["M9", 194.540, 185.120], ["M9", 34.540, 235.120],
-    ["M9", 42.540, 235.120], ["M9", 82.540, 235.120], ["M9", 90.540, 235.120],
-    ["M9", 138.540, 235.120], ["M9", 146.540, 235.120], ["M9", 186.540, 235.120],
-    ["M9", 194.540, 235.120], ["M9", 34.540, 285.120], ["M9", 42.540, 285.120],
-    ["M9", 82.540, 285.120], ["M9", 90.540, 285.120], ["M9", 138.540, 285.120],
-    ["M9", 146.540, 285.120], ["M9", 186.540, 285.120], ["M9", 194.540, 285.120],
-    ["M9", 34.540, 335.120], ["M9", 42.540, 335.120], ["M9", 82.540, 335.120],
-    ["M9", 90.540, 335.120], ["M9", 138.540, 335.120], ["M9", 146.540, 335.120],
-    ["M9", 186.540, 335.120], ["M9", 194.540, 335.120], ["M9", 34.540, 385.120],
-    ["M9", 42.540, 385.120], ["M9", 82.540, 385.120], ["M9", 90.540, 385.120],
-    ["M9", 138.540, 385.120], ["M9", 146.540, 385.120], ["M9", 186.540, 385.120],
-    ["M9", 194.540, 385.120], ["M9", 34.540, 435.120], ["M9", 42.540, 435.120],
-    ["M9", 82.540, 435.120], ["M9", 90.540, 435.120], ["M9", 138.540, 435.120],
-    ["M9", 146.540, 435.120], ["M9", 186.540, 435.120], ["M9", 194.540, 435.120],
-    ["M9", 34.540, 485.120], ["M9", 42.540, 485.120], ["M9", 82.540, 485.120],
-    ["M9", 90.540, 485.120], ["M9", 138.540, 485.120], ["M9", 146.540, 485.120],
-    ["M9", 186.540, 485.120], ["M9", 194.540, 485.120], ["M9", 34.540, 535.120],
-    ["M9", 42.540, 535.120], ["M9", 82.540, 535.120], ["M9", 90.540, 535.120],
-    ["M9", 138.540, 535.120], ["M9", 146.540, 535.120], ["M9", 186.540, 535.120],
-    ["M9", 194.540, 535.120],
+    ["M9", 10.540, 35.120], ["M9", 18.540, 35.120], ["M9", 58.540, 35.120],
+    ["M9", 66.540, 35.120], ["M9", 106.540, 35.120], ["M9", 114.540, 35.120],
+    ["M9", 162.540, 35.120], ["M9", 170.540, 35.120], ["M9", 210.540, 35.120],
+    ["M9", 218.540, 35.120], ["M9", 10.540, 85.120], ["M9", 18.540, 85.120],
+    ["M9", 58.540, 85.120], ["M9", 66.540, 85.120], ["M9", 106.540, 85.120],
+    ["M9", 114.540, 85.120], ["M9", 162.540, 85.120], ["M9", 170.540, 85.120],
+    ["M9", 210.540, 85.120], ["M9", 218.540, 85.120], ["M9", 10.540, 135.120],
+    ["M9", 18.540, 135.120], ["M9", 58.540, 135.120], ["M9", 66.540, 135.120],
+    ["M9", 106.540, 135.120], ["M9", 114.540, 135.120], ["M9", 162.540, 135.120],
+    ["M9", 170.540, 135.120], ["M9", 210.540, 135.120], ["M9", 218.540, 135.120],
+    ["M9", 10.540, 185.120], ["M9", 18.540, 185.120], ["M9", 58.540, 185.120],
+    ["M9", 66.540, 185.120], ["M9", 106.540, 185.120], ["M9", 114.540, 185.120],
+    ["M9", 162.540, 185.120], ["M9", 170.540, 185.120], ["M9", 210.540, 185.120],
+    ["M9", 218.540, 185.120], ["M9", 10.540, 235.120], ["M9", 18.540, 235.120],
+    ["M9", 58.540, 235.120], ["M9", 66.540, 235.120], ["M9", 106.540, 235.120],
+    ["M9", 114.540, 235.120], ["M9", 162.540, 235.120], ["M9", 170.540, 235.120],
+    ["M9", 210.540, 235.120], ["M9", 218.540, 235.120], ["M9", 10.540, 285.120],
+    ["M9", 18.540, 285.120], ["M9", 58.540, 285.120], ["M9", 66.540, 285.120],
+    ["M9", 106.540, 285.120], ["M9", 114.540, 285.120], ["M9", 162.540, 285.120],
+    ["M9", 170.540, 285.120], ["M9", 210.540, 285.120], ["M9", 218.540, 285.120],
+    ["M9", 10.540, 335.120], ["M9", 18.540, 335.120], ["M9", 58.540, 335.120],
+    ["M9", 66.540, 335.120], ["M9", 106.540, 335.120], ["M9", 114.540, 335.120],
+    ["M9", 162.540, 335.120], ["M9", 170.540, 335.120], ["M9", 210.540, 335.120],
+    ["M9", 218.540, 335.120], ["M9", 10.540, 385.120], ["M9", 18.540, 385.120],
+    ["M9", 58.540, 385.120], ["M9", 66.540, 385.120], ["M9", 106.540, 385.120],
+    ["M9", 114.540, 385.120], ["M9", 162.540, 385.120], ["M9", 170.540, 385.120],
+    ["M9", 210.540, 385.120], ["M9", 218.540, 385.120], ["M9", 10.540, 435.120],
+    ["M9", 18.540, 435.120], ["M9", 58.540, 435.120], ["M9", 66.540, 435.120],
+    ["M9", 106.540, 435.120], ["M9", 114.540, 435.120], ["M9", 162.540, 435.120],
+    ["M9", 170.540, 435.120], ["M9", 210.540, 435.120], ["M9", 218.540, 435.120],
+    ["M9", 10.540, 485.120], ["M9", 18.540, 485.120], ["M9", 58.540, 485.120],
+    ["M9", 66.540, 485.120], ["M9", 106.540, 485.120], ["M9", 114.540, 485.120],
+    ["M9", 162.540, 485.120], ["M9", 170.540, 485.120], ["M9", 210.540, 485.120],
+    ["M9", 218.540, 485.120], ["M9", 10.540, 535.120], ["M9", 18.540, 535.120],
+    ["M9", 58.540, 535.120], ["M9", 66.540, 535.120], ["M9", 106.540, 535.120],
+    ["M9", 114.540, 535.120], ["M9", 162.540, 535.120], ["M9", 170.540, 535.120],
+    ["M9", 210.540, 535.120], ["M9", 218.540, 535.120],
 ]
