@@ -115,7 +115,7 @@ BLOCK_GDS    := $(BUILD)/final.gds
 BLOCK_LIBS   := $(BUILD)/$(BLOCK)_SS.lib $(BUILD)/$(BLOCK)_TT.lib $(BUILD)/$(BLOCK)_FF.lib
 COLUMN_KIT   := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: column_synth column column_feedthrough column_early
+.PHONY: column_synth column column_feedthrough column_ir column_early
 
 # The block's outputs are read as they stand; the column never rebuilds them
 column_synth:
@@ -140,6 +140,11 @@ column: column_synth
 column_feedthrough: column_synth
 	env COLUMN_NETLIST=$(COLUMN_BUILD)/synth.v BLOCK_LIBS="$(BLOCK_LIBS)" \
 	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+# The block's power comes from its own sign-off run
+column_ir:
+	python3 scripts/column_ir.py $(BUILD)/final.def $(BUILD)/$(BLOCK)_TT.lib signoff/$(COLUMN).toml \
+	    --report build/signoff/$(BLOCK)/report.json
 
 column_early: column_synth
 	signoff run signoff/$(COLUMN).toml --early $(COLUMN_BUILD)/synth.v --out build/signoff_early/$(COLUMN)
