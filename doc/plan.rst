@@ -645,17 +645,19 @@ so copies stacked north to south join strap to strap.
 Layer    Direction    Width     Pitch      Use
 =======  ===========  ========  =========  ======================================
 M1, M2   horizontal   0.018     0.54       rails under the cell rows
-M5       vertical     0.120     2.16       straps, also over the memories
+M5       vertical     0.120     2.16       straps
+M5       vertical     0.216     1.08       straps over the memories
 M6       horizontal   0.288     4.32       straps
-M7       vertical     0.544     10.8       strap pairs that carry M6 up to M8
-M8       horizontal   1.2       10.8       mesh
-M9       vertical     1.6       8.0        mesh and supply pins
+M7       vertical     0.544     5.4        strap pairs that carry M6 up to M8
+M8       horizontal   1.2       5.4        mesh
+M9       vertical     1.6       8.0        mesh and supply pins, VDD at 2.0 um, VSS at 6.0 um
 =======  ===========  ========  =========  ======================================
 
-The memories carry their supplies as M4 stripes, which M5 straps over each
-macro pick up. The M7 strap pairs were added to the plan's grid because M6
-cannot reach M8 without a strap of its own on M7. They take about 11% of the
-M7 tracks. Signals route on M2 to M7.
+The memories carry their supplies as M4 stripes, which denser M5 straps
+over each macro pick up. The M7 strap pairs were added to the plan's grid
+because M6 cannot reach M8 without a strap of its own on M7. They take about
+20% of the M7 tracks, which the routes leave free (signals use about 8% of
+them). Signals route on M2 to M7.
 
 The 2% static drop is shared between the levels: the block takes 0.5% fed at
 its M9 pins, and the column 1.5% fed from the bump array.

@@ -11,9 +11,10 @@ THREADS=${THREADS:-4}
 BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
-# Sign-off groups run from the sources; mutants and coverage join this list
-# once their runs fit in the time of a landing
-SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
+# Sign-off groups run from the sources. The block carries coverage and
+# mutants as well; the column holds the same RTL, so it runs the bench alone.
+SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}
+COLUMN_GROUPS=${COLUMN_GROUPS:-lock,design,bench}
 
 passed=0
 timings=()
@@ -40,7 +41,7 @@ step() {
 step "signoff $BLOCK" signoff run signoff/$BLOCK.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/$BLOCK
 if [ -f signoff/tumut_column.toml ]; then
-    step "signoff tumut_column" signoff run signoff/tumut_column.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
+    step "signoff tumut_column" signoff run signoff/tumut_column.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
         --out $SIGNOFF_OUT/tumut_column
 fi
 
