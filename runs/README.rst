@@ -23,6 +23,13 @@ Run     Stage reached            WNS         TNS        Hold    Overflow  DRC   
 04      detailed route           +22.0       0          +12.2   0         336    69,322    04
 04b     detailed route (pins)    +20.1       0          +11.0   0         0      69,322    04
 05      sign-off                 +19.3       0          +10.3   0         0      69,322    05
+06      sign-off                 +19.3       0          +11.1   0         0      69,030    06
+07      sign-off                 +12.6       0          +8.8    0         0      69,030    07
+08      sign-off, PASS           +25.4       0          +11.6   0         0      69,030    08
 ======  =======================  ==========  =========  ======  ========  =====  ========  ===========
 
-Area is in the records. Cells are those of the synthesized netlist.
+Area is in the records. Cells are those of the synthesized netlist. From
+run 05 on, the figures are the sign-off command's, with extracted
+parasitics at every corner; global routing overflowed nowhere against the
+real tracks in any run. runs/signoff.csv is written by the sign-off
+command's ``--record`` option and holds run 08's figures.

@@ -1,0 +1,15 @@
+name,figure,value
+tumut_cmd,bench_job_cycles_16x16,707
+tumut_cmd,cell_area_um2,13602.8
+tumut_cmd,core_area_um2,32118.2
+tumut_cmd,die_area_um2,32517.4
+tumut_cmd,excepted_endpoints,678
+tumut_cmd,exceptions,13
+tumut_cmd,hold_slack_ns,0.011559
+tumut_cmd,max_delays_ns,5.8827
+tumut_cmd,period_ns,1
+tumut_cmd,power_mw,65.6906
+tumut_cmd,setup_slack_ns,0.025447
+tumut_cmd,synth_cells,69030
+tumut_cmd,timed_endpoints,64542
+tumut_cmd,wire_length_um,571187
