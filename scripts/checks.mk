@@ -69,6 +69,7 @@ flat_timing:
 	@failed=0; for corner in SS FF; do for mode in func shift; do \
 	    log=$(CHECKS)/flat_timing/$${corner}_$$mode.log; \
 	    env CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_COLUMN=$(CHECK_COLUMN)/synth.v \
+	        CHECK_SDC=constraints/tumut_column_flat.sdc \
 	        CHECK_BLOCK=$(CHECK_BLOCK)/final.v CHECK_BLOCK_SPEF=$(CHECK_BLOCK)/tumut_cmd.spef \
 	        CHECK_REPORTS=$(CHECKS)/flat_timing $(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	    $(call check_session,$$log,flat_timing $$corner $$mode); \
