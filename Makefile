@@ -12,7 +12,7 @@ STAGE  := python3 flow/stage.py
 LOGS   := $(BUILD)/logs
 FLOW_ENV := env BUILD_DIR=$(BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
 
-.PHONY: all synth floorplan pdn place cts route final gds views test clean
+.PHONY: all synth floorplan pdn place cts route final gds views placed_views test clean
 
 all: place
 
@@ -96,6 +96,13 @@ views: final
 	    $(STAGE) $(BUILD)/stamps/view_$$corner --in $(BUILD)/route.odb $(BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
 	        --out $(BUILD)/tumut_cmd_$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').lib -- \
 	        sh -c "env BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
+# Views of the placed block on estimated wires, for the column's early checks
+placed_views: place
+	for corner in slow typical fast; do \
+	    env BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner VIEW_PLACED=1 $(LAYOUT) flow/views.tcl \
+	        > $(LOGS)/placed_view_$$corner.log 2>&1 || { tail -20 $(LOGS)/placed_view_$$corner.log; exit 1; }; \
 	done
 
 clean:

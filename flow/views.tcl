@@ -29,10 +29,21 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_liberty $library/$macro.lib
 }
 
-read_db $build/route.odb
-read_spef $build/tumut_cmd.spef
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_sdc constraints/tumut_cmd.sdc
+# The routed block's views time the hand-off; views of the placed block, on
+# estimated wires, let the column's early checks see paths through it
+if {[info exists ::env(VIEW_PLACED)]} {
+    read_db $build/place.odb
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    read_sdc constraints/tumut_cmd.sdc
+    write_abstract_lef -bloat_occupied_layers $build/tumut_cmd.lef
+} else {
+    read_db $build/route.odb
+    read_spef $build/tumut_cmd.spef
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    read_sdc constraints/tumut_cmd.sdc
+}
 
 write_timing_model -library_name tumut_cmd_$tag -cell_name tumut_cmd $build/tumut_cmd_$tag.lib

@@ -56,5 +56,16 @@ step "equivalence" make BUILD="$BUILD" THREADS="$THREADS" equivalence
 step "signoff early" signoff run signoff/$BLOCK.toml --early "$BUILD/place.def" -j "$THREADS" \
     --out $SIGNOFF_OUT/$BLOCK.early
 
+# ----------------------------------------------------------------------------
+# Column, early, on its synthesized netlist and views of the placed block
+# ----------------------------------------------------------------------------
+
+if [ -f signoff/tumut_column.toml ]; then
+    step "placed block views" make BUILD="$BUILD" THREADS="$THREADS" placed_views
+    step "column netlist" make THREADS="$THREADS" column_synth
+    step "signoff column early" signoff run signoff/tumut_column.toml --early build/tumut_column/synth.v \
+        -D block_views="$BUILD" -j "$THREADS" --out $SIGNOFF_OUT/tumut_column.early
+fi
+
 printf '%s\n' "${timings[@]}"
 echo "$passed passed, 0 failed"
