@@ -145,6 +145,57 @@ foreach net [$chip getNets] {
 puts "column: $seams seam nets joined by abutment"
 
 # ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# Every signal net gets a short wire of the default width on the pin layer:
+# along a column pin inside its shape, and across each seam from one block's
+# pin into the next. The joints are then drawn metal rather than touching
+# pin shapes, and the column's nets are routed for extraction and checks.
+proc short_wire {net layer x0 y0 x1 y1} {
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addPoint $x1 $y1
+    $encoder end
+}
+
+set half_width 12
+set wired 0
+foreach net [$chip getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+        set box [lindex [[lindex [[lindex $bterms 0] getBPins] 0] getBoxes] 0]
+        set layer [$box getTechLayer]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set x [expr {($x0 + $x1) / 2}]
+            short_wire $net $layer $x [expr {$y0 + $half_width}] $x [expr {$y1 - $half_width}]
+        } else {
+            set y [expr {($y0 + $y1) / 2}]
+            short_wire $net $layer [expr {$x0 + $half_width}] $y [expr {$x1 - $half_width}] $y
+        }
+        incr wired
+        continue
+    }
+    lassign [$net getITerms] first second
+    lassign [lindex [pin_shapes $first] 0] layer x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set seam [expr {[lindex [[$second getInst] getLocation] 1] > [lindex [[$first getInst] getLocation] 1] ? $y1 : $y0}]
+    short_wire $net $layer $x [expr {$seam - 200}] $x [expr {$seam + 200}]
+    incr wired
+}
+puts "column: $wired signal nets wired"
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

@@ -58,12 +58,6 @@ modes  = ["func"]
 reason = "both resets of every block are asynchronous pins, each synchronized into both clock domains inside the block"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n_*", "hresetn_*"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pins drive the reset logic directly while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_block_*.u_ahb_regs.config_request", "u_block_*.u_ahb_regs.config_ack", "u_block_*.u_ahb_regs.status_request", "u_block_*.u_ahb_regs.status_ack"]
 reason = "four-phase request and acknowledge of the configuration and status crossings in every block"
