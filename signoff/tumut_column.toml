@@ -52,20 +52,10 @@ reason = "scan flops replace plain ones inside each block after its floorplan an
 
 # Crossings
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_n_*", "hresetn_*"]
 modes  = ["func"]
-reason = "both resets of every block are asynchronous pins, each synchronized into both clock domains inside the block"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_block_*.u_ahb_regs.config_request", "u_block_*.u_ahb_regs.config_ack", "u_block_*.u_ahb_regs.status_request", "u_block_*.u_ahb_regs.status_ack"]
-reason = "four-phase request and acknowledge of the configuration and status crossings in every block"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_block_*.u_ahb_regs.config_hold", "u_block_*.u_ahb_regs.status_hold"]
-reason = "holding registers that change only while no transfer is outstanding; loaded on the synchronized request"
+reason = "the reset pins go straight to the blocks' own reset pins; each block synchronizes them into both of its clock domains, which the block's sign-off checks"
 
 # Supply feed from the bump array: each rail's bumps lie 50 um apart, and each
 # 16 um pad feeds the M9 straps of its net under it (scripts/bump_sources.py)
