@@ -26,6 +26,7 @@ Run     Stage reached            WNS         TNS        Hold    Overflow  DRC   
 06      sign-off                 +19.3       0          +11.1   0         0      69,030    06
 07      sign-off                 +12.6       0          +8.8    0         0      69,030    07
 08      sign-off, PASS           +25.4       0          +11.6   0         0      69,030    08
+09      clean make signoff       +25.4       0          +11.6   0         0      69,030    09
 ======  =======================  ==========  =========  ======  ========  =====  ========  ===========
 
 Area is in the records. Cells are those of the synthesized netlist. From
