@@ -3,9 +3,9 @@
    plan.rst : Tumut-CMD specification, floorplan and clocking
    ==========================================================================
 
-=================================
+====================================
 Tumut-CMD chroma intra mode decision
-=================================
+====================================
 
 1. Overview
 ===========
@@ -228,9 +228,9 @@ mode, in the block's own orientation (lane x, row y)::
 
 For A < 0 the main array is extended to negative indices from the side array,
 ``refMain[k] = refSide[min((-k invA + 256) >> 9, N)]`` for k = -N .. -1, with
-invA the inverse angle ``Round(16384 / |A|)`` of H.266 (512, 565, 630, 712,
+invA the inverse angle ``Round(16384 / abs(A))`` of H.266 (512, 565, 630, 712,
 819, 910, 1024, 1170, 1365, 1638, 2048, 2731, 4096, 5461, 8192 and 16384 for
-|A| = 32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2 and 1). Where f is
+``abs(A)`` = 32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2 and 1). Where f is
 0, ``refMain[x + i + 2]`` has weight 0 and its value does not matter.
 
 The position-dependent filter applies to modes with A > 0 whose scale

@@ -35,7 +35,7 @@ Clock latency (ps)          250         247
 Clock skew (ps)             55          46
 IR drop, VDD                0.606%      0.502%
 Mutants, all / control      83% / 85%   93% / 90%
-Lines / branches covered    99.6 / 98.7 99.8 / 99.4
+Lines, branches covered     99.6, 98.7  99.8, 99.4
 Power (mW)                  65.7        65.6
 Placed cells                92,185      89,522
 ==========================  ==========  ==========
