@@ -94,7 +94,8 @@ gds: final
 views: final
 	for corner in slow typical fast; do \
 	    $(STAGE) $(BUILD)/stamps/view_$$corner --in $(BUILD)/route.odb $(BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
-	        --out $(BUILD)/tumut_cmd_$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').lib -- \
+	        --out $(BUILD)/tumut_cmd_$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/').lib \
+	              $(BUILD)/tumut_cmd_$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/')_arrival.tcl -- \
 	        sh -c "env BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/view_$$corner.log 2>&1" || exit 1; \
 	done
 
@@ -143,6 +144,7 @@ column: column_synth
 	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(BLOCK_LEF)" \
 	    -rd block_gds=$(BLOCK_GDS) -rd block=$(BLOCK)
 	python3 scripts/bump_sources.py $(COLUMN_BUILD)/final.def --check signoff/$(COLUMN).toml
+	python3 scripts/check_column_pins.py $(COLUMN_BUILD)/final.def $(BUILD)/final.def
 
 column_feedthrough: column_synth
 	env COLUMN_NETLIST=$(COLUMN_BUILD)/synth.v BLOCK_LIBS="$(BLOCK_LIBS)" \

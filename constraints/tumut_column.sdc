@@ -34,10 +34,36 @@ if {$mode eq "shift"} {
 create_clock -name clk  -period $compute_period [block_ports clk_@]
 create_clock -name hclk -period $fabric_period  [block_ports hclk_@]
 
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold  10 [get_clocks clk]
-set_clock_uncertainty -setup 75 [get_clocks hclk]
-set_clock_uncertainty -hold  10 [get_clocks hclk]
+# Port budgets count from the mean clock arrival at the blocks' registers,
+# which the column sees only through the blocks' timing views. Each view comes
+# with that arrival at its corner, and a virtual clock for each domain carries
+# it, standing for the fabric's registers that the column's tree is balanced
+# to. Flat timing sees the registers and measures the arrival itself.
+set compute_clocks {clk}
+set fabric_clocks  {hclk}
+set compute_side   {}
+set fabric_side    {}
+if {![info exists column_flat] || !$column_flat} {
+    set corner $::env(SIGNOFF_CORNER)
+    set arrival_file $::env(BLOCK_VIEWS)/tumut_cmd_${corner}_arrival.tcl
+    if {![file readable $arrival_file]} {
+        error "tumut_column.sdc: no clock arrival of the block at $corner ($arrival_file)"
+    }
+    source $arrival_file
+    create_clock -name clk_io  -period $compute_period
+    create_clock -name hclk_io -period $fabric_period
+    set_clock_latency $block_arrival(clk)  [get_clocks clk_io]
+    set_clock_latency $block_arrival(hclk) [get_clocks hclk_io]
+    lappend compute_clocks clk_io
+    lappend fabric_clocks  hclk_io
+    set compute_side [list -clock clk_io]
+    set fabric_side  [list -clock hclk_io]
+}
+
+set_clock_uncertainty -setup 30 [get_clocks $compute_clocks]
+set_clock_uncertainty -hold  10 [get_clocks $compute_clocks]
+set_clock_uncertainty -setup 75 [get_clocks $fabric_clocks]
+set_clock_uncertainty -hold  10 [get_clocks $fabric_clocks]
 
 # ----------------------------------------------------------------------------
 # Test pins
@@ -71,7 +97,9 @@ set_load 10 [get_ports {res_valid_* res_data_*}]
 # Compute clock interface: jobs in, results out
 # ----------------------------------------------------------------------------
 
-set compute_side [at_mean_arrival clk]
+if {![llength $compute_side]} {
+    set compute_side [at_mean_arrival clk]
+}
 
 # Shift mode holds job_ready to the general output budget
 if {$mode eq "shift"} {
@@ -94,7 +122,9 @@ set_output_delay {*}$compute_side -min 0   $result_outputs
 # Fabric clock interface: AHB-Lite request, responses and feedthrough
 # ----------------------------------------------------------------------------
 
-set fabric_side [at_mean_arrival hclk]
+if {![llength $fabric_side]} {
+    set fabric_side [at_mean_arrival hclk]
+}
 
 # The request enters block 0 at the column's south edge, 1.25 ns into the
 # cycle; blocks 1 to 3 see it through one to three feedthroughs
@@ -113,7 +143,11 @@ set_output_delay {*}$fabric_side -min 0 $feedthrough_outputs
 # The request leaves the column through all four blocks, 250 ps each. A max
 # delay between ports also counts the port delays, so the bound is the
 # south-edge arrival plus the clock's mean arrival plus the four stages.
-set fabric_arrival [mean_clock_arrival hclk]
+if {[info exists block_arrival(hclk)]} {
+    set fabric_arrival $block_arrival(hclk)
+} else {
+    set fabric_arrival [mean_clock_arrival hclk]
+}
 set_max_delay [expr {1250 + $fabric_arrival + 4 * 250}] -from $request_inputs -to $feedthrough_outputs
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,8 @@
 # sees only through the blocks' timing views. The blocks' clock-domain
 # crossings keep the bounds that the block's constraints give them.
 
+# Port budgets count from the registers' mean arrival, measured here
+set column_flat 1
 source constraints/tumut_column.sdc
 
 # Configuration data from hclk must settle within one clk period, because the

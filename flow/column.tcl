@@ -80,11 +80,16 @@ proc touches {first second} {
 # Column pins on the blocks' boundary pins
 # ----------------------------------------------------------------------------
 
-# Each column port meets exactly one block pin on the column's edge, and its
-# pin is that shape. The shape is clipped to the die, so that a block pin
-# drawn across its own edge cannot put a column pin outside.
+# Each column port meets exactly one block pin on the column's edge. Its pin
+# is that shape, clipped to the die, and run 4 nm further inward along the
+# pin's track: a port shape that lies wholly inside the block pin stops
+# extraction, which takes a port inside a block pin for an error. The port's
+# wire ends in those 4 nm. Where the block's own wire of the net runs on past
+# its pin, as on most south pins, the column adds no metal;
+# scripts/check_column_pins.py reports where it does.
 set die [$chip getDieArea]
-set pins_made 0
+set reach 4
+set port_pins {}
 foreach bterm [$chip getBTerms] {
     set net [$bterm getNet]
     set iterms [$net getITerms]
@@ -94,22 +99,46 @@ foreach bterm [$chip getBTerms] {
     set made 0
     foreach shape [pin_shapes [lindex $iterms 0]] {
         lassign $shape layer x0 y0 x1 y1
-        set on_edge [expr {$x0 <= [$die xMin] || $x1 >= [$die xMax] || $y0 <= [$die yMin] || $y1 >= [$die yMax]}]
-        if {!$on_edge} {
-            continue
+        set x0 [expr {max($x0, [$die xMin])}]
+        set y0 [expr {max($y0, [$die yMin])}]
+        set x1 [expr {min($x1, [$die xMax])}]
+        set y1 [expr {min($y1, [$die yMax])}]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set half [expr {($x1 - $x0) / 2}]
+            set x [expr {($x0 + $x1) / 2}]
+            if {$y0 <= [$die yMin]} {
+                set y1 [expr {$y1 + $reach}]
+                set path [list $x [expr {$y0 + $half}] $x [expr {$y1 - $reach / 2}] [expr {$reach / 2}]]
+            } elseif {$y1 >= [$die yMax]} {
+                set y0 [expr {$y0 - $reach}]
+                set path [list $x [expr {$y1 - $half}] $x [expr {$y0 + $reach / 2}] [expr {$reach / 2}]]
+            } else {
+                continue
+            }
+        } else {
+            set half [expr {($y1 - $y0) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            if {$x0 <= [$die xMin]} {
+                set x1 [expr {$x1 + $reach}]
+                set path [list [expr {$x0 + $half}] $y [expr {$x1 - $reach / 2}] $y [expr {$reach / 2}]]
+            } elseif {$x1 >= [$die xMax]} {
+                set x0 [expr {$x0 - $reach}]
+                set path [list [expr {$x1 - $half}] $y [expr {$x0 + $reach / 2}] $y [expr {$reach / 2}]]
+            } else {
+                continue
+            }
         }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer \
-            [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
-            [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
         $bpin setPlacementStatus FIRM
+        lappend port_pins [list $net $layer $path]
         incr made
     }
-    if {!$made} {
-        error "column: port [$bterm getName] meets no block pin on the column's edge"
+    if {$made != 1} {
+        error "column: port [$bterm getName] meets $made block pins on the column's edge, not one"
     }
-    incr pins_made
 }
+set pins_made [llength $port_pins]
 puts "column: $pins_made signal ports placed on block pins"
 
 # ----------------------------------------------------------------------------
@@ -149,41 +178,35 @@ puts "column: $seams seam nets joined by abutment"
 # ----------------------------------------------------------------------------
 
 # Every signal net gets a short wire of the default width on the pin layer:
-# along a column pin inside its shape, and across each seam from one block's
-# pin into the next. The joints are then drawn metal rather than touching
-# pin shapes, and the column's nets are routed for extraction and checks.
-proc short_wire {net layer x0 y0 x1 y1} {
+# along a column pin, and across each seam from one block's pin into the
+# next. The joints are then drawn metal rather than touching pin shapes, and
+# the column's nets are routed for extraction and checks.
+# An end extension, if given, replaces the usual half width at the far end
+proc short_wire {net layer x0 y0 x1 y1 {extension ""}} {
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     $encoder newPath $layer ROUTED
     $encoder addPoint $x0 $y0
-    $encoder addPoint $x1 $y1
+    if {$extension eq ""} {
+        $encoder addPoint $x1 $y1
+    } else {
+        $encoder addPoint $x1 $y1 $extension 0
+    }
     $encoder end
 }
 
-set half_width 12
+# A port's wire runs along the centre of its pin from the column's edge, and
+# ends inside the part of the pin beyond the block pin, with its metal
+# reaching exactly the pin's inner end
 set wired 0
+foreach port_pin $port_pins {
+    lassign $port_pin net layer path
+    short_wire $net $layer {*}$path
+    incr wired
+}
 foreach net [$chip getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-        set box [lindex [[lindex [[lindex $bterms 0] getBPins] 0] getBoxes] 0]
-        set layer [$box getTechLayer]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        if {[$layer getDirection] eq "VERTICAL"} {
-            set x [expr {($x0 + $x1) / 2}]
-            short_wire $net $layer $x [expr {$y0 + $half_width}] $x [expr {$y1 - $half_width}]
-        } else {
-            set y [expr {($y0 + $y1) / 2}]
-            short_wire $net $layer [expr {$x0 + $half_width}] $y [expr {$x1 - $half_width}] $y
-        }
-        incr wired
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
         continue
     }
     lassign [$net getITerms] first second

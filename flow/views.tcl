@@ -47,3 +47,14 @@ if {[info exists ::env(VIEW_PLACED)]} {
 }
 
 write_timing_model -library_name tumut_cmd_$tag -cell_name tumut_cmd $build/tumut_cmd_$tag.lib
+
+# Mean clock arrival at the block's registers, with the clock pins driven as
+# in the block's constraints. The column's port budgets count from it, since
+# the column sees the registers only through this view.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+set arrival [open $build/tumut_cmd_${tag}_arrival.tcl w]
+puts $arrival "# Mean clock arrival (ps) at the registers of tumut_cmd at $tag, written by flow/views.tcl"
+foreach clock {clk hclk} {
+    puts $arrival [format "set block_arrival(%s) %.3f" $clock [mean_clock_arrival $clock]]
+}
+close $arrival

@@ -14,14 +14,42 @@ synth = "build/tumut_column/synth.v"
 def   = "build/tumut_column/final.def"
 gds   = "build/tumut_column/final.gds"
 
-# Modes
+# Modes; the constraints read the block's clock arrival beside its views
 [[mode]]
 name = "func"
 sdc  = ["constraints/tumut_column.sdc"]
+vars = { BLOCK_VIEWS = "$block_views" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tumut_column.sdc"]
+vars = { BLOCK_VIEWS = "$block_views" }
+
+# The virtual clocks that carry the blocks' register arrival keep the limits
+# of the clocks that they stand beside
+[[timing.clock]]
+name           = "clk_io"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "hclk_io"
+modes          = ["func"]
+period_ns      = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+[[timing.clock]]
+name           = "clk_io"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "hclk_io"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.075]
 
 # Hardened block
 [[macro]]
