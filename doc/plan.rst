@@ -704,3 +704,18 @@ Scan, shift mode                 2.0 ns outside the block at 100 MHz
 
 The port budgets count from the mean clock arrival at the registers, so a
 later tree does not eat into the neighbour's share.
+
+The column sees the blocks' registers only through their timing views, which
+count from the blocks' clock pins. Its constraints therefore take the block's
+mean register arrival at each corner, written beside each view, and carry it
+on a virtual clock for each domain (``clk_io``, ``hclk_io``) with the
+uncertainty of the clock that it stands beside. The column's ports keep the
+block's budgets against that arrival, which the fabric's tree is balanced to.
+The arrivals below (ps) come from the views of the layout signed off in run 08.
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+``clk``    242.5     179.3     144.4
+``hclk``   132.4     99.6      81.1
+=========  ========  ========  ========
