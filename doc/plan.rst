@@ -662,6 +662,21 @@ them). Signals route on M2 to M7.
 The 2% static drop is shared between the levels: the block takes 0.5% fed at
 its M9 pins, and the column 1.5% fed from the bump array.
 
+10.5 Column
+-----------
+
+The column places four copies unrotated, 142.56 um apart from south to
+north, with no standard cell of its own. Each request bit leaves a block at
+its north pin and enters the next block at the same x, and the column draws a
+0.4 um M5 wire across each of the 165 seams. The request enters the column
+at block 0 (``ahb_in_*``) and leaves it at block 3 (``ahb_out_*``). Every
+other port of a copy is a column port suffixed with the copy's number. A
+column port's pin is the block pin run on 4 nm inward along the track, with a
+wire that ends there. A port
+shape that lies wholly inside a block pin stops extraction, so the pin must
+pass the block pin. The column's M9 straps lie over the blocks' straps for
+the full height and are its supply pins.
+
 11. Clock trees
 ===============
 
