@@ -130,7 +130,8 @@
     "plusargs": [
       "+test=column",
       "+test=workload",
-      "+test=resets"
+      "+test=resets",
+      "+test=far_reference"
     ]
   },
   "spec": "doc/plan.rst",

@@ -368,6 +368,70 @@ module tumut_column_tb;
                           commands[block].size()));
   endtask
 
+  // Plays a loaded case from job 'first' to its end and then from its start.
+  // The writes that precede job 'first' in the case are sent before it, and
+  // the defaults are written back at the wrap, so that every job still sees
+  // the configuration that the model gave it.
+  task automatic rotate_case(int block, int first);
+    command_t    head [$];
+    command_t    tail [$];
+    command_t    command;
+    int          jobs;
+    int          split;
+    int          sizes    [$];
+    int          outcomes [$];
+    int          numbers  [$];
+    logic [95:0] results  [$];
+
+    jobs  = job_size[block].size();
+    split = -1;
+    for (int i = 0; i < commands[block].size(); i++)
+      if (commands[block][i].kind == COMMAND_BEAT && commands[block][i].job == first) begin
+        split = i;
+        break;
+      end
+    if (first <= 0 || first >= jobs || split < 0) begin
+      fail(block, $sformatf("%s: cannot start at job %0d of %0d", case_name[block], first, jobs));
+      return;
+    end
+
+    for (int i = 0; i < commands[block].size(); i++) begin
+      command = commands[block][i];
+      if (command.kind == COMMAND_RESET)
+        fail(block, $sformatf("%s: a case with fabric resets cannot be rotated", case_name[block]));
+      if (command.kind == COMMAND_BEAT)
+        command.job = (command.job >= first) ? command.job - first : command.job + jobs - first;
+      if (i < split)
+        head.push_back(command);
+      else
+        tail.push_back(command);
+    end
+
+    commands[block].delete();
+    foreach (head[i])
+      if (head[i].kind == COMMAND_WRITE)
+        commands[block].push_back(head[i]);
+    foreach (tail[i])
+      commands[block].push_back(tail[i]);
+    for (int i = 1; i <= 6; i++)
+      commands[block].push_back('{kind: COMMAND_WRITE, data: {84'd0, 12'(4 * i), RESET_VALUE[i]}, job: -1});
+    foreach (head[i])
+      commands[block].push_back(head[i]);
+
+    for (int i = 0; i < jobs; i++) begin
+      sizes.push_back(job_size[block][(first + i) % jobs]);
+      outcomes.push_back(job_outcome[block][(first + i) % jobs]);
+      numbers.push_back(case_job[block][(first + i) % jobs]);
+      results.push_back(expected[block][(first + i) % jobs]);
+    end
+    job_size[block]    = sizes;
+    job_outcome[block] = outcomes;
+    case_job[block]    = numbers;
+    expected[block]    = results;
+    note(block, $sformatf("case %s starts at its job %0d, %0d commands", case_name[block], first,
+                          commands[block].size()));
+  endtask
+
   // ==========================================================================
   // Compute-domain monitor
   // ==========================================================================
@@ -1305,6 +1369,20 @@ module tumut_column_tb;
         fail(k, $sformatf("%0d jobs dropped without a compute reset of this block", jobs_dropped[k]));
   endtask
 
+  // Every block plays the whole far_reference case from its own first job.
+  // An odd start puts each job in the other bank of the memories.
+  localparam int FAR_FIRST [BLOCKS] = '{0, 11, 5, 16};
+
+  task automatic run_far_reference();
+    for (int k = 0; k < BLOCKS; k++) begin
+      load_case(k, "far_reference");
+      if (FAR_FIRST[k] > 0)
+        rotate_case(k, FAR_FIRST[k]);
+    end
+    start_sources(0, 17, 41, 73);
+    finish_phase("far_reference", 1'b0);
+  endtask
+
   initial begin : main
     int seed;
 
@@ -1317,16 +1395,18 @@ module tumut_column_tb;
       shadow_reset(k);
     note(-1, $sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
 
-    if (test_name != "column" && test_name != "workload" && test_name != "resets") begin
+    if (test_name != "column" && test_name != "workload" && test_name != "resets" &&
+        test_name != "far_reference") begin
       fail(-1, {"unknown test ", test_name});
       finish_bench();
     end
 
     start_column();
     case (test_name)
-      "column":   run_column();
-      "workload": run_workload();
-      "resets":   run_resets();
+      "column":        run_column();
+      "workload":      run_workload();
+      "resets":        run_resets();
+      "far_reference": run_far_reference();
       default: ;
     endcase
 
