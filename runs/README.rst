@@ -27,10 +27,13 @@ Run     Stage reached            WNS         TNS        Hold    Overflow  DRC   
 07      sign-off                 +12.6       0          +8.8    0         0      69,030    07
 08      sign-off, PASS           +25.4       0          +11.6   0         0      69,030    08
 09      clean make signoff       +25.4       0          +11.6   0         0      69,030    09
+10      column sign-off, OPEN    +145.5      0          +21.4   0         n/a    0         10
 ======  =======================  ==========  =========  ======  ========  =====  ========  ===========
 
 Area is in the records. Cells are those of the synthesized netlist. From
 run 05 on, the figures are the sign-off command's, with extracted
 parasitics at every corner; global routing overflowed nowhere against the
 real tracks in any run. runs/signoff.csv is written by the sign-off
-command's ``--record`` option and holds run 08's figures.
+command's ``--record`` option and holds the figures of run 08 for the block
+and of run 10 for the column. Run 10's slacks are the column's, through the
+blocks' timing views, and the column has no standard cell of its own.

@@ -13,3 +13,17 @@ tumut_cmd,setup_slack_ns,0.025447
 tumut_cmd,synth_cells,69030
 tumut_cmd,timed_endpoints,64542
 tumut_cmd,wire_length_um,571187
+tumut_column,bench_job_cycles_16x16,707
+tumut_column,cell_area_um2,0
+tumut_column,core_area_um2,130069
+tumut_column,die_area_um2,130069
+tumut_column,excepted_endpoints,126
+tumut_column,exceptions,9
+tumut_column,hold_slack_ns,0.02141
+tumut_column,max_delays_ns,3.38244
+tumut_column,period_ns,1
+tumut_column,power_mw,262.762
+tumut_column,setup_slack_ns,0.145509
+tumut_column,synth_cells,0
+tumut_column,timed_endpoints,2678
+tumut_column,wire_length_um,183.396
