@@ -131,7 +131,8 @@
       "+test=column",
       "+test=workload",
       "+test=resets",
-      "+test=far_reference"
+      "+test=far_reference",
+      "+test=reset_pulses"
     ]
   },
   "spec": "doc/plan.rst",

@@ -462,6 +462,19 @@ module tumut_column_tb;
   bit          result_seen         [BLOCKS] = '{default: 1'b0};
   logic [95:0] previous_result     [BLOCKS] = '{default: '0};
 
+  // The copy sent after rst_n rises needs two hclk edges in the
+  // synchronizer of rst_n, one more for the request and two clk edges on the
+  // way back, so job_ready stays low up to the third hclk edge after the rise.
+  bit copy_wait [BLOCKS] = '{default: 1'b0};
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : copy_windows
+    always @(posedge rst_n[k]) begin
+      copy_wait[k] = 1'b1;
+      repeat (3) @(posedge hclk[k]);
+      copy_wait[k] = 1'b0;
+    end
+  end
+
   real last_progress_ns = 0.0;
 
   function automatic void mark_progress();
@@ -611,6 +624,8 @@ module tumut_column_tb;
     end else begin
       if (rst_low_before[block] && job_ready[block] !== 1'b0)
         fail(block, "job_ready is not low at the first edge after rst_n rises");
+      else if (copy_wait[block] && job_ready[block] !== 1'b0)
+        fail(block, "job_ready is high before the third hclk edge after rst_n rises");
       if (settle_edges[block] < 4)
         settle_edges[block]++;
       else
@@ -1383,6 +1398,67 @@ module tumut_column_tb;
     finish_phase("far_reference", 1'b0);
   endtask
 
+  // Short rst_n pulses against a configuration copy in flight. Each pulse
+  // spans one clk edge and ends a half period before the next, and it falls
+  // so that the hclk side drops the request between the second and third clk
+  // edges after the rise. A clk side that left reset early would take the
+  // dropped request as a copy.
+  localparam int PULSE_DELAYS = 8;
+
+  task automatic reset_pulse_in_copy(int block, int delay);
+    real hclk_edge;
+    real clk_edge;
+    real phase;
+    bit  found;
+
+    write_okay(block, ADDR_CAND_MASK, shadow[block][1]);
+    repeat (delay)
+      @(posedge hclk[block]);
+
+    // hclk edge with a clk edge close behind
+    found = 1'b0;
+    phase = (CLK_PHASE[block] + 0.5) * clk_period;
+    for (int tries = 0; tries < 8 && !found; tries++) begin
+      @(posedge hclk[block]);
+      hclk_edge = $realtime;
+      clk_edge  = phase + $ceil((hclk_edge - phase) / clk_period) * clk_period;
+      if (clk_edge <= hclk_edge)
+        clk_edge += clk_period;
+      found = clk_edge - hclk_edge < HCLK_PERIOD - 2.0 * clk_period;
+    end
+    if (!found) begin
+      fail(block, "no hclk edge with the clk alignment that the short rst_n pulse needs");
+      return;
+    end
+
+    #((clk_edge - hclk_edge) / 2.0) rst_n[block] = 1'b0;
+    compute_resets[block]++;
+    #((clk_edge - $realtime) + clk_period / 2.0) rst_n[block] = 1'b1;
+
+    // cfg_pending is set once the hclk side sees the reset
+    repeat (4)
+      @(posedge hclk[block]);
+    wait_config_idle(block, $sformatf("rst_n pulse %0d hclk cycles after a write", delay));
+    @(posedge clk[block]);
+    if (job_ready[block] !== 1'b1)
+      fail(block, $sformatf("rst_n pulse %0d hclk cycles after a write: job_ready is low once the copy has arrived",
+                            delay));
+  endtask
+
+  task automatic run_reset_pulses();
+    for (int k = 0; k < BLOCKS; k++)
+      for (int delay = 0; delay < PULSE_DELAYS; delay++)
+        reset_pulse_in_copy(k, delay);
+    for (int k = 0; k < BLOCKS; k++)
+      if (compute_resets[k] != PULSE_DELAYS)
+        fail(k, $sformatf("%0d short rst_n pulses applied, expected %0d", compute_resets[k], PULSE_DELAYS));
+
+    for (int k = 0; k < BLOCKS; k++)
+      load_case(k, "overlap");
+    start_sources(0, 37, 74, 111);
+    finish_phase("reset_pulses", 1'b0);
+  endtask
+
   initial begin : main
     int seed;
 
@@ -1396,7 +1472,7 @@ module tumut_column_tb;
     note(-1, $sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
 
     if (test_name != "column" && test_name != "workload" && test_name != "resets" &&
-        test_name != "far_reference") begin
+        test_name != "far_reference" && test_name != "reset_pulses") begin
       fail(-1, {"unknown test ", test_name});
       finish_bench();
     end
@@ -1407,6 +1483,7 @@ module tumut_column_tb;
       "workload":      run_workload();
       "resets":        run_resets();
       "far_reference": run_far_reference();
+      "reset_pulses":  run_reset_pulses();
       default: ;
     endcase
 
