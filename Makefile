@@ -123,7 +123,7 @@ BLOCK_GDS    := $(BUILD)/final.gds
 BLOCK_LIBS   := $(BUILD)/$(BLOCK)_SS.lib $(BUILD)/$(BLOCK)_TT.lib $(BUILD)/$(BLOCK)_FF.lib
 COLUMN_KIT   := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: column_synth column column_feedthrough column_ir column_early
+.PHONY: column_synth column column_feedthrough column_ir column_early pictures
 
 # The block's outputs are read as they stand; the column never rebuilds them
 column_synth:
@@ -145,6 +145,13 @@ column: column_synth
 	    -rd block_gds=$(BLOCK_GDS) -rd block=$(BLOCK)
 	python3 scripts/bump_sources.py $(COLUMN_BUILD)/final.def --check signoff/$(COLUMN).toml
 	python3 scripts/check_column_pins.py $(COLUMN_BUILD)/final.def $(BUILD)/final.def
+
+# Layout pictures of both levels for the run records
+pictures: gds column
+	klayout -zz -r flow/picture.py -rd gds_file=$(BUILD)/final.gds -rd png_file=runs/layout.png \
+	    -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=640
+	klayout -zz -r flow/picture.py -rd gds_file=$(COLUMN_BUILD)/final.gds -rd png_file=runs/column.png \
+	    -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=400
 
 column_feedthrough: column_synth
 	env COLUMN_NETLIST=$(COLUMN_BUILD)/synth.v BLOCK_LIBS="$(BLOCK_LIBS)" \

@@ -37,3 +37,7 @@ real tracks in any run. runs/signoff.csv is written by the sign-off
 command's ``--record`` option and holds the figures of run 08 for the block
 and of run 10 for the column. Run 10's slacks are the column's, through the
 blocks' timing views, and the column has no standard cell of its own.
+
+The pictures layout.png (the block) and column.png (the column) are
+generated from the GDS of each level by ``make pictures``, with
+flow/picture.py. They show the signal metal, M2 to M7.
