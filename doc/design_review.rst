@@ -124,3 +124,29 @@ and is now settled in the specification, the model and the tests.
      - The captured write data is forwarded to a read of the same register
        in the next data phase.
      - testbench run ``test=regs``, register unit bench
+
+3. Findings after the freeze
+============================
+
+The case below was found by a simulation probe of the frozen RTL, and is
+settled in the specification. The RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - No.
+     - Case
+     - Resolution
+     - Covered by
+   * - R4
+     - An ``rst_n`` pulse of 0.45 ns or less that spans no ``clk`` edge,
+       falling while a configuration copy is in flight: the compute side
+       leaves reset before the ``hclk`` side drops the request and takes the
+       old copy again, so ``job_ready`` rises early and a job may run with a
+       configuration older than the last write (604 of 84,000 probe trials).
+     - The specification asks each reset to stay asserted across a rising
+       edge of its own clock, which every trial with such an edge met. A
+       design fix would hold the compute side in reset until its request
+       synchronizer reads low, which needs an ECO of the frozen RTL.
+     - reset pulse probe (tests/reset_probe), not a testbench run

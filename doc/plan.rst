@@ -526,6 +526,15 @@ again from the registers, and ``job_ready`` rises once the copy has arrived.
 The input then accepts and drops beats until a header arrives (section 2.6),
 so a source that kept sending during the reset is picked up at its next job.
 
+Each reset must stay asserted across at least one rising edge of its own
+clock. An ``rst_n`` pulse that spans no ``clk`` edge and lasts less than
+0.5 ns can fall while a configuration copy is in flight and let the compute
+side take that copy again when it leaves reset, before the ``hclk`` side has
+dropped the request. ``job_ready`` then rises about 6 ns after the pulse, and
+a job may run with a copy older than the last write. Pulses that span a
+``clk`` edge were handled as above down to 50 ps (the reset pulse probe of
+the test folder). ``hresetn`` pulses were not probed.
+
 A fabric reset (``hresetn`` alone) returns the registers to their defaults.
 While the fabric domain is in reset, and until its synchronizer releases,
 every AHB-Lite transfer addressed to the block ends with a two-cycle ERROR
