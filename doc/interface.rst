@@ -158,7 +158,7 @@ Job beat in the first cycle after ``rst_n`` rises           not accepted; ``job_
                                                             has arrived, then beats up to the next header are dropped
 Job beat while ``hresetn`` is low                           accepted as usual, with the copy in effect in ``clk``
 ``rst_n`` while jobs are inside                             all are dropped; their results never appear
-``rst_n`` pulse that spans no ``clk`` edge                    outside the specification, which asks each reset to stay
+``rst_n`` pulse that spans no ``clk`` edge                  outside the specification, which asks each reset to stay
                                                             low across a rising edge of its clock. Under 0.5 ns, with a
                                                             copy in flight, the copy may be taken again
 ==========================================================  ===============================================================
