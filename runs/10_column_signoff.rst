@@ -60,7 +60,9 @@ the outline of a memory, on shapes that the block's GDS takes from the
 memories' LEF because the kit has no layout for them. The block's own run
 takes those memories for black boxes. None lies at a seam, on a column pin
 or on a strap. The markers were counted against the memory outlines of the
-block's DEF, from the report's marker lists.
+block's DEF, from the report's marker lists. The deck ran on 267 of the
+column's 1,334 windows, as the command draws them, so most of the column's
+pins and seams lay outside the windows of this run.
 
 The port buffer item reads each column port as meeting logic with no
 buffer, because the block is a timing view to it. Each column port joins
