@@ -38,12 +38,13 @@ create_clock -name hclk -period $fabric_period  [block_ports hclk_@]
 # which the column sees only through the blocks' timing views. Each view comes
 # with that arrival at its corner, and a virtual clock for each domain carries
 # it, standing for the fabric's registers that the column's tree is balanced
-# to. Flat timing sees the registers and measures the arrival itself.
+# to. A session that measures the arrival itself sets column_own_arrival
+# first (flat timing, which sees the registers).
 set compute_clocks {clk}
 set fabric_clocks  {hclk}
 set compute_side   {}
 set fabric_side    {}
-if {![info exists column_flat] || !$column_flat} {
+if {![info exists column_own_arrival] || !$column_own_arrival} {
     set corner $::env(SIGNOFF_CORNER)
     set arrival_file $::env(BLOCK_VIEWS)/tumut_cmd_${corner}_arrival.tcl
     if {![file readable $arrival_file]} {

@@ -6,7 +6,7 @@
 # crossings keep the bounds that the block's constraints give them.
 
 # Port budgets count from the registers' mean arrival, measured here
-set column_flat 1
+set column_own_arrival 1
 source constraints/tumut_column.sdc
 
 # Configuration data from hclk must settle within one clk period, because the

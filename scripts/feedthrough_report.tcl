@@ -32,8 +32,12 @@ dict for {corner view} $corners {
     read_liberty -corner $corner $view
 }
 
+# The arrivals below count from block 0's pins, so the blocks' register
+# arrival that the column's budgets add cancels out, and the constraints count
+# from the clock edge here, with every corner loaded at once
 read_verilog $::env(COLUMN_NETLIST)
 link_design tumut_column
+set column_own_arrival 1
 read_sdc constraints/tumut_column.sdc
 
 # ----------------------------------------------------------------------------
