@@ -28,6 +28,7 @@ Run     Stage reached            WNS         TNS        Hold    Overflow  DRC   
 08      sign-off, PASS           +25.4       0          +11.6   0         0      69,030    08
 09      clean make signoff       +25.4       0          +11.6   0         0      69,030    09
 10      column sign-off, OPEN    +145.5      0          +21.4   0         n/a    0         10
+11      clean make signoff       +25.4       0          +11.6   0         0      69,030    11
 ======  =======================  ==========  =========  ======  ========  =====  ========  ===========
 
 Area is in the records. Cells are those of the synthesized netlist. From
