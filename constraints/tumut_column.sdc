@@ -53,8 +53,8 @@ if {![info exists column_own_arrival] || !$column_own_arrival} {
     source $arrival_file
     create_clock -name clk_io  -period $compute_period
     create_clock -name hclk_io -period $fabric_period
-    set_clock_latency $block_arrival(clk)  [get_clocks clk_io]
-    set_clock_latency $block_arrival(hclk) [get_clocks hclk_io]
+    set_clock_latency -source $block_arrival(clk)  [get_clocks clk_io]
+    set_clock_latency -source $block_arrival(hclk) [get_clocks hclk_io]
     lappend compute_clocks clk_io
     lappend fabric_clocks  hclk_io
     set compute_side [list -clock clk_io]
