@@ -55,7 +55,7 @@ the column (setup +33.8 ps at SS, hold +12.1 ps at FF), scan shift through
 all eight chains, and the four-state check after reset.
 
 After this run the column's virtual clocks took their latency as source
-latency (commit after ``0ed6127``), because a virtual clock's network
+latency (commit ``71b5067``), because a virtual clock's network
 latency can be dropped once clocks are propagated. The column's timing
 checks, rerun alone on that commit, gave the same figures (setup +145.5 ps,
 hold +21.4 ps, every sdc item passed).
