@@ -91,3 +91,10 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_job_cycles_16x16"
 max    = 760
+
+# Outline, fixed at RTL freeze: 528 rows, 228.096 um by 142.560 um
+
+[[goal]]
+figure = "die_area_um2"
+min    = 32517.0
+max    = 32518.0

@@ -80,3 +80,10 @@ input_ns  = [0.0, 0.40]
 output_ns = [0.0, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# Outline: four blocks of 228.096 um by 142.560 um, abutted north to south
+
+[[goal]]
+figure = "die_area_um2"
+min    = 130069.0
+max    = 130070.0
