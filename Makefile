@@ -166,6 +166,28 @@ column_early: column_synth
 	signoff run signoff/$(COLUMN).toml --early $(COLUMN_BUILD)/synth.v --out build/signoff_early/$(COLUMN)
 
 # ----------------------------------------------------------------------------
+# Hand-off views of both levels, with a manifest
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: gds views column
+	@mkdir -p $(HANDOFF)
+	for mode in func shift; do \
+	    env BUILD_DIR=$(BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	        > $(LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	env BUILD_DIR=$(COLUMN_BUILD) BLOCK_LEF=$(BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	    > $(COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(COLUMN_LOGS)/netlist.log; exit 1; }
+	python3 scripts/handoff.py $(HANDOFF) \
+	    $(BLOCK_GDS)=$(BLOCK).gds $(BLOCK_LEF) $(BLOCK_LIBS) $(BUILD)/final.v=$(BLOCK).v $(BUILD)/$(BLOCK).spef \
+	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(BUILD)/$(BLOCK)_SS_arrival.tcl $(BUILD)/$(BLOCK)_TT_arrival.tcl $(BUILD)/$(BLOCK)_FF_arrival.tcl \
+	    $(COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
