@@ -10,9 +10,10 @@ Tumut-CMD design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by engineers who had no part in it
-and had only the statement of work and the plan. Each finding below was shown
-with a failing case and has been fixed in the specification. The last column
+Before design work the plan was checked against the statement of work alone.
+Concrete cases were worked through it step by step, its budgets were
+recomputed, and a fault was kept only when a failing case showed it. Each
+finding below has been fixed in the specification. The last column
 names the testbench run, unit bench, check or sign-off item that covers it.
 
 .. list-table::

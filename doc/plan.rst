@@ -659,7 +659,7 @@ M5       vertical     0.216     1.08       straps over the memories
 M6       horizontal   0.288     4.32       straps
 M7       vertical     0.544     5.4        strap pairs that carry M6 up to M8
 M8       horizontal   1.2       5.4        mesh
-M9       vertical     1.6       8.0        mesh and supply pins, VDD at 2.0 um, VSS at 6.0 um
+M9       vertical     1.6       8.0        mesh and supply pins, VSS at 2.54 um, VDD at 6.54 um
 =======  ===========  ========  =========  ======================================
 
 The memories carry their supplies as M4 stripes, which denser M5 straps
