@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_coverage.py : windows judged by sampled DRC runs, and their union
+# ============================================================================
+# Run with the klayout Python module: drc_coverage.py DEF RUN_FOLDER...
+# Each folder is the --out of one sign-off run that held the drc check.
+
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+MARGIN_UM = 0.6
+
+# Via layers V1 to V8 of the kit's GDS map. Base layers are left out, since
+# each window file also holds the tap cell nearest to it, wherever that is.
+VIAS = {21, 25, 35, 45, 55, 65, 75, 85}
+
+if len(sys.argv) < 3:
+    sys.exit("usage: drc_coverage.py DEF RUN_FOLDER...")
+definition = Path(sys.argv[1]).read_text(errors="replace")
+
+# Die and its window grid
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", definition)
+left, bottom, right, top = (int(value) / units for value in corners.groups())
+columns = math.ceil((right - left) / WINDOW_UM)
+lines = math.ceil((top - bottom) / WINDOW_UM)
+column_pitch = (right - left) / columns
+line_pitch = (top - bottom) / lines
+
+
+def locate(path):
+    """Grid square of a window file, from the vias cut around it."""
+    layout = db.Layout()
+    layout.read(str(path))
+    cell = layout.top_cell()
+    zone = db.DBox()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in VIAS:
+            continue
+        for shape in cell.each_shape(index):
+            box = shape.dbbox()
+            if box.width() < 2 and box.height() < 2:
+                zone += box
+    if zone.empty():
+        raise SystemExit(f"drc_coverage: FAIL, no vias in {path}")
+    # Shapes are cut whole around the window and its margin, so the small
+    # ones lie within one square grown by the margin and their own size
+    reach = MARGIN_UM + 2
+    fitting = [(column, line) for column in range(columns) for line in range(lines)
+               if db.DBox(left + column * column_pitch - reach, bottom + line * line_pitch - reach,
+                          left + (column + 1) * column_pitch + reach, bottom + (line + 1) * line_pitch + reach).contains(zone.p1)
+               and db.DBox(left + column * column_pitch - reach, bottom + line * line_pitch - reach,
+                           left + (column + 1) * column_pitch + reach, bottom + (line + 1) * line_pitch + reach).contains(zone.p2)]
+    if len(fitting) != 1:
+        raise SystemExit(f"drc_coverage: FAIL, the shapes of {path} ({zone}) fit {len(fitting)} grid squares")
+    column, line = fitting[0]
+    return column, line
+
+
+# Each run
+judged = set()
+failed = False
+print(f"{'run':<36} {'verdict':<8} {'windows':>8} {'new':>5} {'markers':>8} {'stock':>8}")
+for folder in map(Path, sys.argv[2:]):
+    report_file = folder / "report.json"
+    if not report_file.is_file():
+        sys.exit(f"drc_coverage: FAIL, {report_file} is missing")
+    report = json.loads(report_file.read_text())
+    check = report["checks"].get("drc")
+    if check is None:
+        sys.exit(f"drc_coverage: FAIL, {report_file} holds no drc check")
+    notes = " ".join(check.get("notes", []))
+    stated = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+    if stated is None:
+        sys.exit(f"drc_coverage: FAIL, {report_file} does not say how many windows the deck ran on")
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+    logs = [path.with_suffix(".log") for path in files]
+    unfinished = [str(log) for log in logs if "DECK FINISHED" not in (log.read_text() if log.is_file() else "")]
+    if unfinished:
+        sys.exit(f"drc_coverage: FAIL, {len(unfinished)} windows did not finish, first {unfinished[0]}")
+    if len(files) != int(stated.group(1)) or int(stated.group(2)) != columns * lines:
+        sys.exit(f"drc_coverage: FAIL, {folder} has {len(files)} window files for a stated "
+                 f"{stated.group(1)} of {stated.group(2)}, against a grid of {columns * lines}")
+    squares = {locate(path) for path in files}
+    if len(squares) != len(files):
+        sys.exit(f"drc_coverage: FAIL, two window files of {folder} fall on one grid square")
+    figures = check.get("figures", {})
+    markers = figures.get("drc_violations", {}).get("value")
+    stock = figures.get("drc_stock_markers", {}).get("value")
+    if markers is None or stock is None:
+        sys.exit(f"drc_coverage: FAIL, {report_file} gives no marker counts")
+    new = len(squares - judged)
+    judged |= squares
+    failed |= check["status"] != "pass"
+    print(f"{str(folder).removeprefix('build/'):<36} {check['status']:<8} {len(squares):>8} {new:>5} {markers:>8} {stock:>8}")
+
+share = 100 * len(judged) / (columns * lines)
+print(f"union: {len(judged)} of {columns * lines} windows ({share:.1f}%), grid {columns} x {lines} "
+      f"of {column_pitch:.3f} x {line_pitch:.3f} um")
