@@ -200,4 +200,4 @@ include scripts/checks.mk
 .PHONY: signoff
 
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh

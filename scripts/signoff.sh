@@ -29,9 +29,10 @@ step() {
 step "block layout, GDS and views" make final gds views THREADS="$threads"
 step "column netlist, layout and GDS" make column THREADS="$threads"
 
-# Sign-off command, one level at a time, block first
-step "sign-off tumut_cmd" signoff run signoff/tumut_cmd.toml -j "$threads" --out build/signoff/tumut_cmd
-step "sign-off tumut_column" signoff run signoff/tumut_column.toml -j "$threads" --out build/signoff/tumut_column
+# Sign-off command, one level at a time, block first. SIGNOFF_ARGS passes
+# --record when the run is to become the record.
+step "sign-off tumut_cmd" signoff run signoff/tumut_cmd.toml -j "$threads" ${SIGNOFF_ARGS:-} --out build/signoff/tumut_cmd
+step "sign-off tumut_column" signoff run signoff/tumut_column.toml -j "$threads" ${SIGNOFF_ARGS:-} --out build/signoff/tumut_column
 
 # Own checks
 step "clock trees, cells, views, flat timing, scan shift" make checks
