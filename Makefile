@@ -148,10 +148,11 @@ column: column_synth
 
 # Layout pictures of both levels for the run records
 pictures: gds column
-	klayout -zz -r flow/picture.py -rd gds_file=$(BUILD)/final.gds -rd png_file=runs/layout.png \
-	    -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=640
-	klayout -zz -r flow/picture.py -rd gds_file=$(COLUMN_BUILD)/final.gds -rd png_file=runs/column.png \
-	    -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd width=400
+	klayout -zz -r flow/picture.py -rd gds_file=$(BUILD)/final.gds -rd def_file=$(BUILD)/final.def \
+	    -rd lef_files="$(CELL_LEFS)" -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd png_file=runs/layout.png -rd width=640
+	klayout -zz -r flow/picture.py -rd gds_file=$(COLUMN_BUILD)/final.gds -rd def_file=$(COLUMN_BUILD)/final.def \
+	    -rd block_def=$(BUILD)/final.def -rd lef_files="$(BLOCK_LEF) $(CELL_LEFS)" \
+	    -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd png_file=runs/column.png -rd width=400
 
 column_feedthrough: column_synth
 	env COLUMN_NETLIST=$(COLUMN_BUILD)/synth.v BLOCK_LIBS="$(BLOCK_LIBS)" \

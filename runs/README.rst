@@ -41,4 +41,9 @@ blocks' timing views, and the column has no standard cell of its own.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
-flow/picture.py. They show the signal metal, M2 to M7.
+flow/picture.py, with the DEF for names, rows and pins. They show the
+floorplan: the memories (blue, named in the block's picture), the
+standard-cell rows (light grey, cut around each memory), the M9 supply straps
+(amber) and the pin groups on the die edges (jobs red, results green,
+AHB-Lite purple, clocks teal, scan magenta, resets brown). Signal routing is
+left out.
