@@ -129,8 +129,9 @@ and is now settled in the specification, the model and the tests.
 3. Findings after the freeze
 ============================
 
-The case below was found by a simulation probe of the frozen RTL, and is
-settled in the specification. The RTL was not changed.
+The cases below were found by simulation probes of the frozen RTL and are
+stated in the specification. The RTL was not changed, so R4 is avoided by a
+rule on the reset pulse and R5 stays open until an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,16 @@ settled in the specification. The RTL was not changed.
        design fix would hold the compute side in reset until its request
        synchronizer reads low, which needs an ECO of the frozen RTL.
      - reset pulse probe (tests/reset_probe), not a testbench run
+   * - R5
+     - A write whose data phase is under way when ``hresetn`` falls
+       completes with OKAY, but its commit is held in reset, so the write is
+       lost and the register reads its reset value (13,000 of the 162,500
+       fabric probe trials; 26,000 reads in the same position complete with
+       the value from before the reset). This breaks the rule that no port
+       accepts a transfer while the logic behind it is in reset.
+       ``hresetn`` pulses of 0.05 to 2.6 ns otherwise failed in no trial.
+     - Open. The specification states the behaviour. A design fix would
+       answer such a data phase with ERROR, or let the commit finish before
+       the register is reset, and needs an ECO of the frozen RTL.
+     - fabric reset probe (tests/reset_probe, run_fabric.sh), not a
+       testbench run

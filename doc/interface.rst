@@ -147,6 +147,10 @@ Register write while a header is accepted                   the order is free: t
 Configuration write between overlapping jobs                each job keeps the copy taken at its header, however long it
                                                             stays inside
 Transfer while ``hresetn`` is low                           ERROR, two cycles
+Data phase under way when ``hresetn`` falls                 OKAY; a read returns the value from before the reset, a write
+                                                            is lost (design review, finding R5)
+``JOB_COUNT`` read after ``hresetn``                        0 until its first snapshot after the reset, then the ``clk``
+                                                            domain's counts, which ``hresetn`` does not reset
 Transfer in the first cycles after ``hresetn`` rises        ERROR when its address phase is sampled at or before the second
                                                             rising ``hclk`` edge after the rise, normal from the third
 Transfer while ``rst_n`` is low                             normal; ``STATUS.compute_reset`` reads 1

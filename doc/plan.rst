@@ -533,7 +533,9 @@ side take that copy again when it leaves reset, before the ``hclk`` side has
 dropped the request. ``job_ready`` then rises about 6 ns after the pulse, and
 a job may run with a copy older than the last write. Pulses that span a
 ``clk`` edge were handled as above down to 50 ps (the reset pulse probe of
-the test folder). ``hresetn`` pulses were not probed.
+the test folder). ``hresetn`` pulses of 0.05 to 2.6 ns, with no rising ``hclk`` edge inside,
+one or two, were handled as the next paragraph describes in all 162,500
+trials of the fabric reset probe, so for ``hresetn`` the rule is a margin.
 
 A fabric reset (``hresetn`` alone) returns the registers to their defaults.
 While the fabric domain is in reset, and until its synchronizer releases,
@@ -541,6 +543,14 @@ every AHB-Lite transfer addressed to the block ends with a two-cycle ERROR
 response from a small response machine that has no reset. Jobs keep flowing.
 When the reset ends, the defaults are sent to the ``clk`` domain, and they
 apply from the next header accepted after they arrive.
+
+A transfer whose address phase was sampled before ``hresetn`` fell still
+completes with OKAY. A read returns the value from before the reset, and a
+write is lost, because its commit is held in reset (finding R5 of the design
+review, which an ECO is to fix). ``JOB_COUNT`` reads 0 from the fall until
+its first snapshot after the reset, 23.0 to 26.4 ns after the rise in the
+probe, and then the counts of the ``clk`` domain, which ``hresetn`` does not
+reset.
 
 9.3 Configuration crossing
 --------------------------
