@@ -1,0 +1,549 @@
+..
+   ==========================================================================
+   integration.rst : placing the block and its column in the chip
+   ==========================================================================
+
+=========================
+Tumut-CMD integration
+=========================
+
+Tumut-CMD (``tumut_cmd``) chooses the chroma intra mode of one H.266 coding
+block. It is an ASAP7 hard macro of 228.096 um by 142.560 um, with its
+compute logic and eight SRAM macros on ``clk`` at 1.0 GHz and an AHB-Lite
+register slave on ``hclk`` at 400 MHz. The chip holds eight copies, placed
+four to a column (``tumut_column``) between the reconstruction buffers to the
+west and the rate-distortion stage to the east. Jobs enter at the west edge,
+results leave at the east edge, and the AHB-Lite request passes through every
+block from south to north. The block is signed off (run 08, reproduced in
+runs 09 and 11). The column is not, and its two open items are given in
+section 9.1.
+
+1. Placement
+============
+
+1.1 Block
+---------
+
+The macro is placed as delivered, unrotated and unmirrored (orientation N).
+Its abstract obstructs M1 to M9 over the whole outline, so chip wires reach
+the block only at its edge pins and none crosses it. Signal pins lie on M4 at
+the west and east edges and on M5 at the south and north edges. The M9
+straps are the supply pins (section 6.1).
+
+The eight memories are the kit's fakeram macros: two ``fakeram_256x128``,
+two ``fakeram_256x64`` and four ``fakeram7_128x64``. The kit has no layout
+for them, so the block's GDS carries their LEF shapes.
+
+1.2 Column
+----------
+
+Four copies are stacked north to south by abutment at the 142.560 um pitch
+of the outline, with no standard cell of the column's own. The column is
+228.096 um by 570.240 um (130,069 um2, run 10). The instances, from south
+to north, and the select bit that each answers are listed below.
+
+=============  ===================  ================================  ===================
+Instance       Origin (um)          Select bit at the south edge      Response ports
+=============  ===================  ================================  ===================
+``u_block_0``  (0, 0)               ``ahb_in_sel[0]``                 ``ahb_rsp_*_0``
+``u_block_1``  (0, 142.560)         ``ahb_in_sel[1]``                 ``ahb_rsp_*_1``
+``u_block_2``  (0, 285.120)         ``ahb_in_sel[2]``                 ``ahb_rsp_*_2``
+``u_block_3``  (0, 427.680)         ``ahb_in_sel[3]``                 ``ahb_rsp_*_3``
+=============  ===================  ================================  ===================
+
+At each of the three seams the 55 request pins ``ahb_out_*`` of block k meet
+the ``ahb_in_*`` pins of block k + 1 at the same x on M5. The column draws a
+0.4 um M5 wire across each of the 165 seam nets. The M9 straps of every block
+lie at the same x and continue across the seams (section 6.1).
+
+Each block passes the select on rotated by one place, ``ahb_out_sel =
+{ahb_in_sel[0], ahb_in_sel[3:1]}``. Bit i of ``ahb_out_sel`` is therefore
+bit i + 1 of ``ahb_in_sel`` for i = 0 to 2, and bit 3 is bit 0. Bit k of the
+select that enters the column at the south edge reaches ``ahb_in_sel[0]`` of
+``u_block_k`` after k rotations, and ``ahb_in_sel[0]`` is the block's HSEL.
+After the fourth rotation the select leaves the column at the north edge in
+its original order.
+
+The request enters only at ``u_block_0`` (``ahb_in_*``) and leaves only at
+``u_block_3`` (``ahb_out_*``). Every other port of a copy is a column port of
+the same name with the copy's number appended (``clk_2``, ``job_data_2``).
+Each block answers on its own response ports, and the fabric returns the
+response of the block that owns the data phase, with its ``hreadyout`` as the
+bus HREADY on ``ahb_in_hready``. Outside its own data phases a block holds
+``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` 0, which the column
+testbench checks. A column port's pin is its block pin at the column's edge,
+run on 4 nm inward along the track (specification, section 10.5 Column).
+
+2. Pins
+=======
+
+The pins of one block are listed below by edge, from the PINS section of the
+final DEF of the signed-off layout (run 08). Positions are pin centres in um
+from the block's origin, along x at the south and north edges and along y at
+the west and east edges. The function of each port is given in the interface
+(Tumut-CMD interface, section 1 Ports).
+
+=====  =======================  =====  =====  ======================
+Edge   Pins                     Count  Layer  Position (um)
+=====  =======================  =====  =====  ======================
+South  ``ahb_in_haddr``         12     M5     5.004 to 7.644
+South  ``ahb_in_htrans``        2      M5     7.884 to 8.124
+South  ``ahb_in_hwrite``        1      M5     8.364
+South  ``ahb_in_hsize``         3      M5     8.604 to 9.084
+South  ``ahb_in_hwdata``        32     M5     9.324 to 16.764
+South  ``ahb_in_hready``        1      M5     17.004
+South  ``ahb_in_sel``           4      M5     17.244 to 17.964
+North  ``ahb_out_haddr``        12     M5     5.004 to 7.644
+North  ``ahb_out_htrans``       2      M5     7.884 to 8.124
+North  ``ahb_out_hwrite``       1      M5     8.364
+North  ``ahb_out_hsize``        3      M5     8.604 to 9.084
+North  ``ahb_out_hwdata``       32     M5     9.324 to 16.764
+North  ``ahb_out_hready``       1      M5     17.004
+North  ``ahb_out_sel``          4      M5     17.244 to 17.964
+West   ``hresetn``              1      M4     6.060
+West   ``ahb_rsp_hresp``        1      M4     6.204
+West   ``ahb_rsp_hreadyout``    1      M4     6.348
+West   ``ahb_rsp_hrdata``       32     M4     6.492 to 10.956
+West   ``hclk``                 1      M4     12.012
+West   ``scan_in``              8      M4     13.116 to 23.052
+West   ``scan_out``             8      M4     22.044 to 23.484
+West   ``test_mode``            1      M4     23.628
+West   ``scan_en``              1      M4     23.772
+West   ``rst_n``                1      M4     23.916
+West   ``clk``                  1      M4     71.292
+West   ``job_valid``            1      M4     93.324
+West   ``job_ready``            1      M4     93.468
+West   ``job_data``             128    M4     93.612 to 111.900
+East   ``res_data``             96     M4     76.476 to 95.916
+East   ``res_valid``            1      M4     78.924
+=====  =======================  =====  =====  ======================
+
+The request pins are 0.024 um wide and 0.3 um long, five M5 tracks (0.24 um)
+apart in the bit order of each bus, and each ``ahb_out_*`` pin lies at the
+x of its ``ahb_in_*`` pin. The M4 pins of the west and east edges are
+0.024 um wide and at least 0.144 um apart. The bits of those buses are not in
+index order, and ``scan_in`` and ``scan_out`` interleave, so each bit's
+position must be taken from the LEF. In the column every pin of copy k lies
+k times 142.560 um further north.
+
+3. Clocks
+=========
+
+3.1 Trees
+---------
+
+Each clock has a buffered tree inside the block (specification, section 11
+Clock trees). The project's clock check (``make clock_tree``, with
+scripts/clock_tree.tcl) reads the arrival at every register clock pin from
+the extracted parasitics, with the derates taken off. It runs at SS, TT and
+FF against 350 ps of insertion delay and 80 ps of skew, and passed in runs 08
+and 11. Only its SS figures are on record, and they are listed below. The TT
+and FF figures were not recorded.
+
+==========  ================  ========  ======================================
+Clock       Insertion delay   Skew      Run
+==========  ================  ========  ======================================
+``clk``     286 ps            48 ps     08 (286.4 ps and 47.9 ps in run 11)
+``hclk``    137 ps            5 ps      08
+==========  ================  ========  ======================================
+
+The sign-off command gives a clock latency of 241 ps and a skew of 46 ps,
+and a clock slew of 26 ps at TT (run 08).
+
+3.2 Arrival for the fabric's trees
+----------------------------------
+
+The port budgets of section 5 count from the mean arrival of each clock at
+the block's registers, not from the clock pin. The fabric's trees are
+balanced to this arrival, so that the fabric's registers on these interfaces
+see each edge when the block's registers do. To the fabric's tree the block's
+clock pin is therefore a sink with the insertion delay below. flow/views.tcl
+writes the figures beside each timing view, with a ``BUFx4_ASAP7_75t_R``
+driving the clock pin, into tumut_cmd_SS_arrival.tcl, tumut_cmd_TT_arrival.tcl
+and tumut_cmd_FF_arrival.tcl. The figures (ps) are those of the signed-off
+layout (run 08), unchanged in run 11.
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+``clk``    242.545   179.319   144.396
+``hclk``   132.440   99.615    81.132
+=========  ========  ========  ========
+
+The column's constraints take the four ``clk_k`` pins as one clock and the
+four ``hclk_k`` pins as another, with these arrivals on a virtual clock for
+each domain. Each fabric tree must therefore reach the four blocks of a
+column balanced.
+
+4. Resets
+=========
+
+4.1 Each reset alone
+--------------------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are asynchronous and active low. Each is synchronized in its own domain and,
+through a two-flop synchronizer, into the other (specification, section 9.2
+Resets). What each reset does on its own is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After it ends
+   * - ``rst_n``
+     - Every job inside the block is dropped, and its result never appears.
+       ``job_ready`` and ``res_valid`` are low. The AHB-Lite slave works as
+       usual, and ``STATUS.compute_reset`` reads 1.
+     - The configuration is sent again from the registers, and ``job_ready``
+       rises once the copy has arrived. Beats are then accepted and dropped
+       up to the next header.
+   * - ``hresetn``
+     - Every transfer addressed to the block ends with a two-cycle ERROR
+       response. The registers return to their defaults. Jobs keep flowing
+       with the configuration copy in effect.
+     - The defaults are sent to the ``clk`` domain and apply from the next
+       header accepted after they arrive.
+
+4.2 First access after a reset
+------------------------------
+
+After ``rst_n`` rises, the job source waits for ``job_ready``. The copy needs
+two ``hclk`` edges in the synchronizer of ``rst_n``, one ``hclk`` cycle for
+the request and two ``clk`` edges on the way back, so ``job_ready`` stays low
+at least up to the third ``hclk`` edge after the rise. The column testbench
+checks this bound. The first beat that the block keeps is a header, so every
+job must be sent whole from its header.
+
+After ``hresetn`` rises, a transfer whose address phase is sampled at or
+before the second rising ``hclk`` edge ends in ERROR. Transfers sampled from
+the third edge on complete normally (interface, section 4.2 Where requests
+meet). ``STATUS.cfg_pending`` reads 1 until the defaults have reached the
+``clk`` domain, and a job whose header is accepted after it falls uses them.
+
+The column testbench brings the column up as follows. Every ``hresetn_k`` is
+released in turn, ``STATUS`` of every block must then read 0x3, and every
+``rst_n_k`` is released in turn.
+
+4.3 Reset pulses
+----------------
+
+Each reset must stay asserted across at least one rising edge of its own
+clock. An ``rst_n`` pulse of 0.45 ns or less that spans no ``clk`` edge can
+fall while a configuration copy is in flight. The compute side then takes
+the old copy again, ``job_ready`` rises about 6 ns after the pulse, and a
+job may run with a configuration older than the last write. The reset pulse
+probe (tests/reset_probe) found this in 604 of 84,000 trials, which is review
+finding R4 (Tumut-CMD design review, section 3 Findings after the freeze).
+Every pulse that spanned a ``clk`` edge was handled as specified, down to
+50 ps. A design fix needs an ECO of the frozen RTL, so the rule above stands
+in for it.
+
+The specification asks the same of ``hresetn``. Short ``hresetn`` pulses of
+0.05 to 2.6 ns, with a configuration copy, a read or a write in flight, were
+handled as specified in all 162,500 trials of the fabric reset probe, so for
+``hresetn`` the rule is a margin. A write whose data phase is under way when
+``hresetn`` falls completes with OKAY but is lost (finding R5, 13,000 of
+those trials). The fabric must not rely on a write made just before it
+resets the block alone.
+
+In test mode the reset synchronizers hold both domains out of reset, and the
+shift mode holds both reset pins inactive (section 7).
+
+5. Timing
+=========
+
+5.1 Port budgets
+----------------
+
+The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% on-chip variation and 10% on the memories (specification, section 12
+Timing budgets). The budgets of the ports are listed below. Each is the time
+allowed outside the block, counted from the mean register arrival of
+section 3.2, except the feedthrough, which is the time allowed through each
+block. Hold is checked with 0 ps outside the block. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, unless the table gives a load.
+
+==================================  =======  ==============================================
+Ports                               Clock    Budget outside the block
+==================================  =======  ==============================================
+``job_valid``, ``job_data``         clk      400 ps
+``job_ready``                       clk      400 ps, 450 ps in the shift mode
+``res_valid``, ``res_data``         clk      450 ps, with a 10 fF load
+``ahb_in_*``                        hclk     2.0 ns at the block, 1.25 ns at the column's
+                                             south edge
+``ahb_rsp_*``                       hclk     1.25 ns
+``ahb_in_*`` to ``ahb_out_*``       hclk     250 ps through each block, with no register
+``scan_in``, ``scan_out``           both     2.0 ns in the shift mode, 400 ps in and
+                                             450 ps out in the functional mode
+``rst_n``, ``hresetn``              none     1.0 ns to the synchronizers, no hold check,
+                                             functional mode only
+==================================  =======  ==============================================
+
+Chains 0 to 6 of ``scan_in`` and ``scan_out`` are timed on ``clk`` and chain
+7 on ``hclk``. The clocks are constrained as below.
+
+==========  ==========  ==================  ===================  ==================
+Clock       Period      Shift mode period   Setup uncertainty    Hold uncertainty
+==========  ==========  ==================  ===================  ==================
+``clk``     1.0 ns      10 ns               30 ps                10 ps
+``hclk``    2.5 ns      10 ns               75 ps                10 ps
+==========  ==========  ==================  ===================  ==================
+
+5.2 Request through the column
+------------------------------
+
+The request enters the column 1.25 ns after the mean arrival of ``hclk`` and
+passes three blocks before it reaches ``u_block_3``. At 250 ps a block this
+is the 2.0 ns that every block allows, within the 2.5 ns cycle. The
+feedthrough report (``make column_feedthrough``, with
+scripts/feedthrough_report.tcl) times the column netlist through the block's
+timing views at SS, TT and FF. Its recorded figures are listed below. They
+rest on the timing views, an abstract of the block, and are estimates.
+
+======  ===========================  ============================  =====
+Corner  Feedthrough, worst bit       Arrival at ``u_block_3``      Run
+======  ===========================  ============================  =====
+SS      137 ps                       1,649 ps                      08
+TT      not recorded                 not recorded
+FF      77 ps                        not recorded                  08
+Limit   250 ps                       2,000 ps
+======  ===========================  ============================  =====
+
+The report passed in run 08, and again in run 11 when its step was rerun
+alone.
+
+5.3 Slack
+---------
+
+The sign-off slacks of both levels are listed below.
+
+=====================================  =======================  ==========================
+Figure                                 Block                    Column
+=====================================  =======================  ==========================
+Setup slack, SS                        +25.4 ps (run 08)        +145.5 ps (run 10)
+Hold slack, worst corner               +11.6 ps (run 08)        +21.4 ps at FF (run 10)
+Flat timing of the column, SS and FF                            setup +33.8 ps, hold
+                                                                +12.1 ps (runs 08, 10)
+Timing views against the block         0.9 ps worst (run 08)
+=====================================  =======================  ==========================
+
+Paths that touch a memory rest on its typical-only timing view, since the
+fakeram Liberty has one corner, derated by 10%. Their slacks at SS and FF
+are estimates. The column's slacks come through the block's timing views and
+are estimates too. The flat timing links the block's netlist and parasitics
+under each of the four instances instead.
+
+6. Supplies
+===========
+
+6.1 Straps
+----------
+
+The supply pins of the block are its M9 straps, 1.6 um wide at an 8.0 um
+pitch, each running the full height of the outline from y = 0 to
+142.560 um. They are listed below from the DEF and the LEF of run 08.
+
+=======  ======  ========================  ========  ========
+Net      Straps  Centres, x (um)           Width     Pitch
+=======  ======  ========================  ========  ========
+``VDD``  28      6.54 to 222.54            1.6 um    8.0 um
+``VSS``  29      2.54 to 226.54            1.6 um    8.0 um
+=======  ======  ========================  ========  ========
+
+The grid below the straps is given in section 10.4 (Power grid) of the
+specification. M8 and M9 carry only power, and the block's signals route on
+M2 to M7. In the column the 57 straps run from the south edge to the north
+edge (570.240 um) as the column's supply pins, over the straps of the four
+blocks.
+
+6.2 Bumps
+---------
+
+The column's drop was computed with the supplies fed from the bump array
+that signoff/tumut_column.toml lists and scripts/bump_sources.py derives
+from the column's DEF. Each rail has bumps on a 50 um square grid. The bump
+columns are 50 um apart, VDD and VSS alternate every 25 um along each column,
+and the array is centred on the column. Each bump's 16 um pad feeds every M9
+strap of its net whose centre line lies under it, which gives 120 feed
+points on VDD and 110 on VSS. A chip bump array other than this one needs a
+new drop check of the column.
+
+6.3 Drop and power
+------------------
+
+The static drop is held to 2% on each rail, split into 0.5% for the block, fed
+at its M9 pins, and 1.5% for the column, fed from the bumps (specification,
+section 10.4 Power grid). The limits and the measured figures are listed
+below.
+
+=============================  =========================  ====================================
+Figure                         Block                      Column
+=============================  =========================  ====================================
+Static drop, limit             0.5%                       1.5%
+Static drop                    0.338% on VDD (run 08)     0.98%, 6.8 mV (run 10), 0.976%
+                                                          (run 11)
+Power                          65.7 mW (run 08)           262.8 mW (run 10)
+=============================  =========================  ====================================
+
+The power is that of the sustained workload of the testbench run
+``test=workload``. The memories' power is only what their Liberty view and
+the block's limits state (3.0 mW for ``fakeram_256x128``, 2.0 mW for
+``fakeram_256x64`` and 1.5 mW for ``fakeram7_128x64``), so the power and both
+drops are estimates.
+
+7. Test
+=======
+
+Every flip-flop except the reset synchronizers is on one of eight scan chains
+(specification, section 9.4 Test). The chains are listed below as
+tests/scan/chains.py traces them from the final netlist of run 08. Together
+they hold 15,641 flops.
+
+=====  ========  =======  =========
+Chain  Clock     Flops    Inverting
+=====  ========  =======  =========
+0      clk       2,192    no
+1      clk       2,192    no
+2      clk       2,192    no
+3      clk       2,192    no
+4      clk       2,192    no
+5      clk       2,192    no
+6      clk       2,191    yes
+7      hclk      298      no
+=====  ========  =======  =========
+
+In functional operation ``scan_en`` and ``test_mode`` are held low. To shift,
+both are held high with both reset pins inactive, and both clock ports run at
+100 MHz. Chains 0 to 6 then shift on ``clk`` and chain 7 on ``hclk``.
+``scan_en`` is the test enable of the clock gates and holds the memory enables
+off. In test mode the reset synchronizers hold both domains out of reset.
+
+The scan shift check (``make scan_shift``, part of ``make checks``) traces
+each chain from ``scan_in[i]`` to ``scan_out[i]`` and fails on a break, a
+fork, a loop or a scan flop on no chain. Its testbench then shifts a 96-bit
+pattern into every chain at 100 MHz, and each bit must leave ``scan_out[i]``
+exactly the chain's length later, inverted where the chain inverts. It runs
+in the simulator in four states from an unknown start, and in Verilator in
+two states from a random start. All eight chains passed in run 08 and again
+in run 11. The shift check is the only scan test on record.
+
+8. Views
+========
+
+``make handoff`` builds the files below into build/handoff/ from a clean
+checkout. It writes manifest.txt with the size and SHA-256 of each file, and
+fails when a file is missing or empty. The tool that runs each step is named
+in tools/README.rst.
+
+=============================  ================================================  ==================
+File                           Content                                           Corners
+=============================  ================================================  ==================
+tumut_cmd.gds                  layout of the block, memories as LEF shapes       none
+tumut_cmd.lef                  abstract: pins, M9 supply pins, M1 to M9          none
+                               obstruction over the outline
+tumut_cmd_SS.lib               timing view                                       SS
+tumut_cmd_TT.lib               timing view                                       TT
+tumut_cmd_FF.lib               timing view                                       FF
+tumut_cmd.v                    final netlist                                     none
+tumut_cmd.spef                 parasitics of the routed block                    one extraction,
+                                                                                 typical rules
+tumut_cmd_func.sdc             functional mode constraints                       SS
+tumut_cmd_shift.sdc            shift mode constraints                            SS
+tumut_cmd_SS_arrival.tcl       mean register arrival of each clock               SS
+tumut_cmd_TT_arrival.tcl       mean register arrival of each clock               TT
+tumut_cmd_FF_arrival.tcl       mean register arrival of each clock               FF
+tumut_column.gds               layout of the column, with the block's GDS        none
+tumut_column.v                 column netlist, written from its layout           none
+manifest.txt                   size and SHA-256 of each file                     none
+=============================  ================================================  ==================
+
+The timing views and the arrival files are written one corner a session from
+the routed block and its parasitics. Arcs of a view that pass through a
+memory use the memory's typical timing view at every corner, so the SS and FF
+views are estimates on those arcs. At every port the views agree with the
+extracted block within 0.9 ps (run 08, the project's view check).
+
+The SPEF holds one extraction, made with the kit's only rule set (OpenRCX
+``rcx_patterns.rules``, typical), and every corner is timed with it. The two
+constraint files are constraints/tumut_cmd.sdc of each mode, written at SS
+with every computed value as a number. Figures in them that depend on the
+clock arrival, such as the feedthrough bound, carry the SS arrival. The
+arrival files give it at TT and FF.
+
+The figures that are estimates are these: slacks of paths that touch a
+memory, the column's slacks, the feedthrough and request arrival figures of
+section 5.2, the power and both drops.
+
+9. Known limits
+===============
+
+9.1 Open items of the column
+----------------------------
+
+The column's whole sign-off (run 10, repeated in run 11) ended OPEN on two
+items. Both are limits of the sign-off command and stand in signoff/pending
+with a ``tool:`` reason. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - Item
+     - Count
+     - Reason
+     - Stand-in
+   * - ``drc``, rule M4.W.3
+     - 23,087 markers reported, 29,332 in the marker lists of the windows
+       (run 10)
+     - Every marker lies inside a memory outline, on the memories' LEF shapes
+       that the block's GDS carries. The block's own run takes the memories
+       as black boxes.
+     - None lies at a seam, on a column pin or on a strap. The column's own
+       checks of pins, seams and straps pass.
+   * - ``electrical``, ``port_buffers``
+     - 1,226 ports (run 10)
+     - The command sees no cell inside the block's timing view, so each
+       column port seems to meet logic with no buffer.
+     - Each column port joins exactly one block pin, which the column pin
+       check holds, and the block's run 08 finds every one of those pins
+       buffered.
+
+A DRC of the chip that reads the block's GDS will meet the same markers
+inside the memory outlines.
+
+9.2 Resets
+----------
+
+An ``rst_n`` pulse that spans no ``clk`` edge is outside the specification
+(finding R4). A write whose data phase is under way when ``hresetn`` falls is
+lost although it completes with OKAY (finding R5), and a fix needs an ECO.
+Section 4.3 gives both.
+
+9.3 Surviving mutants
+---------------------
+
+The mutant checks leave four block mutants (11, 18, 90 and 110) and five
+column mutants (21, 24, 93, 97 and 107) alive. Each was simulated in every
+run of its testbench and matched the unchanged RTL at every ``clk`` and
+``hclk`` edge, and no test sees them at the ports. The reasons are given in
+the testbench document (Tumut-CMD testbench, section 6 Known misses). The
+block catches 93% of all mutants and 90% of the control draw, and the column
+93% and 85% (run 11).
+
+9.4 DRC coverage
+----------------
+
+The sign-off command's DRC judges a sample of windows of about 10 um. The
+block's run judges 69 of its 345 windows (run 08) and the column's run 267
+of 1,334 (run 10), and the rest of each die has not been judged.
+
+9.5 Not recorded
+----------------
+
+The clock insertion delay and skew at TT and FF, the feedthrough at TT and
+the request's arrival at ``u_block_3`` at TT and FF are not on record. The
+checks of sections 3.1 and 5.2 run at those corners, but no run recorded
+their figures.
