@@ -167,6 +167,28 @@ column_early: column_synth
 	signoff run signoff/$(COLUMN).toml --early $(COLUMN_BUILD)/synth.v --out build/signoff_early/$(COLUMN)
 
 # ----------------------------------------------------------------------------
+# DRC beyond the sampled windows: each seed of the drc check has its own
+# folder, build/drc/LEVEL_seedN; this tallies the windows judged
+# ----------------------------------------------------------------------------
+
+MEMORY_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+DRC_SEEDS   ?= 1 2 3
+
+.PHONY: drc_seeds drc_coverage
+
+drc_seeds:
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out build/drc/$(LEVEL)_seed$$seed \
+	        > build/drc/$(LEVEL)_seed$$seed.log 2>&1; \
+	done
+
+drc_coverage:
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(BUILD)/final.def build/signoff/$(BLOCK) build/drc/$(BLOCK)_seed* \
+	    --lef $(MEMORY_LEFS)
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(COLUMN_BUILD)/final.def build/signoff/$(COLUMN) build/drc/$(COLUMN)_seed* \
+	    --block-def $(BUILD)/final.def --lef $(MEMORY_LEFS)
+
+# ----------------------------------------------------------------------------
 # Hand-off views of both levels, with a manifest
 # ----------------------------------------------------------------------------
 

@@ -2,9 +2,11 @@
 # ============================================================================
 # drc_coverage.py : windows judged by sampled DRC runs, and their union
 # ============================================================================
-# Run with the klayout Python module: drc_coverage.py DEF RUN_FOLDER...
-# Each folder is the --out of one sign-off run that held the drc check.
+# Run with the klayout Python module. Each folder is the --out of one
+# sign-off run that held the drc check. Markers of the rules that the run
+# judged are placed against the memory outlines.
 
+import argparse
 import json
 import math
 import re
@@ -20,9 +22,13 @@ MARGIN_UM = 0.6
 # each window file also holds the tap cell nearest to it, wherever that is.
 VIAS = {21, 25, 35, 45, 55, 65, 75, 85}
 
-if len(sys.argv) < 3:
-    sys.exit("usage: drc_coverage.py DEF RUN_FOLDER...")
-definition = Path(sys.argv[1]).read_text(errors="replace")
+parser = argparse.ArgumentParser()
+parser.add_argument("definition", type=Path, help="DEF of the level")
+parser.add_argument("runs", type=Path, nargs="+", help="--out folders of sign-off runs")
+parser.add_argument("--block-def", type=Path, help="the block's DEF, for a column's memories")
+parser.add_argument("--lef", type=Path, nargs="*", default=[], help="LEFs of the memories")
+args = parser.parse_args()
+definition = args.definition.read_text(errors="replace")
 
 # Die and its window grid
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
@@ -32,6 +38,48 @@ columns = math.ceil((right - left) / WINDOW_UM)
 lines = math.ceil((top - bottom) / WINDOW_UM)
 column_pitch = (right - left) / columns
 line_pitch = (top - bottom) / lines
+
+
+# Memory outlines, in the level's coordinates
+sizes = {}
+for lef in args.lef:
+    macro = None
+    for words in (line.split() for line in lef.read_text().splitlines()):
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif words[:1] == ["SIZE"] and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+
+def placements(text):
+    return re.findall(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
+
+
+def memories(text, scale, offset):
+    found = []
+    for name, master, x, y, orient in placements(text):
+        if master.startswith("fakeram"):
+            if master not in sizes:
+                sys.exit(f"drc_coverage: FAIL, no LEF size for {master}")
+            width, height = sizes[master]
+            if orient not in ("N", "FN", "S", "FS"):
+                sys.exit(f"drc_coverage: FAIL, {name} is turned ({orient})")
+            left_edge, bottom_edge = offset[0] + int(x) / scale, offset[1] + int(y) / scale
+            found.append(db.DBox(left_edge, bottom_edge, left_edge + width, bottom_edge + height))
+    return found
+
+
+outlines = memories(definition, units, (0, 0))
+if args.block_def:
+    block_text = args.block_def.read_text(errors="replace")
+    block_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", block_text).group(1))
+    for name, master, x, y, orient in placements(definition):
+        if master == "tumut_cmd":
+            if orient != "N":
+                sys.exit(f"drc_coverage: FAIL, {name} is placed {orient}, not N")
+            outlines += memories(block_text, block_units, (int(x) / units, int(y) / units))
+if not outlines:
+    sys.exit("drc_coverage: FAIL, no memory outlines found")
 
 
 def locate(path):
@@ -65,9 +113,9 @@ def locate(path):
 
 # Each run
 judged = set()
-failed = False
-print(f"{'run':<36} {'verdict':<8} {'windows':>8} {'new':>5} {'markers':>8} {'stock':>8}")
-for folder in map(Path, sys.argv[2:]):
+strays = 0
+print(f"{'run':<36} {'verdict':<8} {'windows':>8} {'new':>5} {'markers':>8} {'listed':>8} {'outside':>8} {'stock':>8}")
+for folder in args.runs:
     report_file = folder / "report.json"
     if not report_file.is_file():
         sys.exit(f"drc_coverage: FAIL, {report_file} is missing")
@@ -95,11 +143,35 @@ for folder in map(Path, sys.argv[2:]):
     stock = figures.get("drc_stock_markers", {}).get("value")
     if markers is None or stock is None:
         sys.exit(f"drc_coverage: FAIL, {report_file} gives no marker counts")
+    judged_rules = {item["name"][5:] for item in check.get("items", []) if item["name"].startswith("rule/")}
+    inside = outside = 0
+    for line in (folder / "drc" / "violations.txt").read_text().splitlines():
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"drc_coverage: FAIL, unread line in {folder}/drc/violations.txt: {line}")
+        if words[0] not in judged_rules:
+            continue
+        box = db.DBox(*map(float, words[1:]))
+        if any(outline.enlarged(0.01).contains(box.p1) and outline.enlarged(0.01).contains(box.p2) for outline in outlines):
+            inside += 1
+        else:
+            outside += 1
+            if outside <= 5:
+                print(f"  marker outside every memory outline: {line}")
     new = len(squares - judged)
     judged |= squares
-    failed |= check["status"] != "pass"
-    print(f"{str(folder).removeprefix('build/'):<36} {check['status']:<8} {len(squares):>8} {new:>5} {markers:>8} {stock:>8}")
+    strays += outside
+    print(f"{str(folder).removeprefix('build/'):<36} {check['status']:<8} {len(squares):>8} {new:>5} {markers:>8} "
+          f"{inside + outside:>8} {outside:>8} {stock:>8}")
 
 share = 100 * len(judged) / (columns * lines)
 print(f"union: {len(judged)} of {columns * lines} windows ({share:.1f}%), grid {columns} x {lines} "
       f"of {column_pitch:.3f} x {line_pitch:.3f} um")
+
+# Map of the die, north up: X judged, . not
+for line in reversed(range(lines)):
+    print("".join("X" if (column, line) in judged else "." for column in range(columns)))
+
+if strays:
+    sys.exit(f"drc_coverage: FAIL, {strays} markers of judged rules lie outside every memory outline")
+print("drc_coverage: PASS, every marker of a judged rule lies inside a memory outline")
