@@ -173,10 +173,12 @@ column_early: column_synth
 
 MEMORY_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 DRC_SEEDS   ?= 1 2 3
+LEVEL       ?= $(BLOCK)
 
 .PHONY: drc_seeds drc_coverage
 
 drc_seeds:
+	@mkdir -p build/drc
 	for seed in $(DRC_SEEDS); do \
 	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out build/drc/$(LEVEL)_seed$$seed \
 	        > build/drc/$(LEVEL)_seed$$seed.log 2>&1; \
