@@ -15,8 +15,8 @@ four to a column (``tumut_column``) between the reconstruction buffers to the
 west and the rate-distortion stage to the east. Jobs enter at the west edge,
 results leave at the east edge, and the AHB-Lite request passes through every
 block from south to north. The block is signed off (run 08, reproduced in
-runs 09 and 11). The column is not, and its two open items are given in
-section 9.1.
+runs 09, 11 and 13, the release 1.0 run). The column is not, and its two
+open items are given in section 9.1.
 
 1. Placement
 ============
@@ -489,9 +489,10 @@ section 5.2, the power and both drops.
 9.1 Open items of the column
 ----------------------------
 
-The column's whole sign-off (run 10, repeated in run 11) ended OPEN on two
-items. Both are limits of the sign-off command and stand in signoff/pending
-with a ``tool:`` reason. They are listed below.
+The column's whole sign-off (run 10, repeated in runs 11 and 13) ended OPEN
+on two items, and its release run (run 13) failed on the same two alone.
+Both are limits of the sign-off command and stand in signoff/pending with a
+``tool:`` reason. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -502,20 +503,20 @@ with a ``tool:`` reason. They are listed below.
      - Reason
      - Stand-in
    * - ``drc``, rule M4.W.3
-     - 23,087 markers reported, 29,332 in the marker lists of the windows
-       (run 10)
+     - 23,087 markers (runs 10 and 13)
      - Every marker lies inside a memory outline, on the memories' LEF shapes
        that the block's GDS carries. The block's own run takes the memories
        as black boxes.
-     - None lies at a seam, on a column pin or on a strap. The column's own
-       checks of pins, seams and straps pass.
+     - None lies at a seam, on a column pin or on a strap, in the default
+       draw or in three further seeds (run 12). The column's own checks of
+       pins, seams and straps pass.
    * - ``electrical``, ``port_buffers``
-     - 1,226 ports (run 10)
+     - 1,226 ports (runs 10 and 13)
      - The command sees no cell inside the block's timing view, so each
        column port seems to meet logic with no buffer.
      - Each column port joins exactly one block pin, which the column pin
-       check holds, and the block's run 08 finds every one of those pins
-       buffered.
+       check holds, and the block's runs 08 and 13 find every one of those
+       pins buffered.
 
 A DRC of the chip that reads the block's GDS will meet the same markers
 inside the memory outlines.
@@ -542,6 +543,9 @@ block catches 93% of all mutants and 90% of the control draw, and the column
 9.4 DRC coverage
 ----------------
 
-The sign-off command's DRC judges a sample of windows of about 10 um. The
-block's run judges 69 of its 345 windows (run 08) and the column's run 267
-of 1,334 (run 10), and the rest of each die has not been judged.
+The sign-off command's DRC judges a sample of windows of about 10 um, 69
+of the block's 345 and 267 of the column's 1,334 in each run. With further
+seeds (run 12), 283 of the block's windows (82.0%) and 745 of the
+column's (55.8%) have been judged, with no marker on the block and none on
+the column outside a memory outline. The rest of each die, mostly over the
+memories, has not been judged.

@@ -12,31 +12,36 @@ are at the slow corner for setup and the worst corner for hold, in ps. The
 flow's figures come from its own timing after the stage named. Overflow is
 global-route overflow, and DRC is the router's marker count.
 
-======  =======================  ==========  =========  ======  ========  =====  ========  ===========
-Run     Stage reached            WNS         TNS        Hold    Overflow  DRC    Cells     Record
-======  =======================  ==========  =========  ======  ========  =====  ========  ===========
-01      synthesis                n/a         n/a        n/a     n/a       n/a    76,230    01
-02      placement                -573.6      -573.6     n/a     n/a       n/a    76,230    02
-02b     placement (fixed SDC)    +10.4       0          n/a     n/a       n/a    76,230    02
-03      clock tree               -23.3       -925.6     +15.0   n/a       n/a    69,322    03
-03b     clock tree (fixed SDC)   +2.6        0          +2.0    n/a       n/a    69,322    03
-04      detailed route           +22.0       0          +12.2   0         336    69,322    04
-04b     detailed route (pins)    +20.1       0          +11.0   0         0      69,322    04
-05      sign-off                 +19.3       0          +10.3   0         0      69,322    05
-06      sign-off                 +19.3       0          +11.1   0         0      69,030    06
-07      sign-off                 +12.6       0          +8.8    0         0      69,030    07
-08      sign-off, PASS           +25.4       0          +11.6   0         0      69,030    08
-09      clean make signoff       +25.4       0          +11.6   0         0      69,030    09
-10      column sign-off, OPEN    +145.5      0          +21.4   0         n/a    0         10
-11      clean make signoff       +25.4       0          +11.6   0         0      69,030    11
-======  =======================  ==========  =========  ======  ========  =====  ========  ===========
+======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
+Run     Stage reached              WNS         TNS        Hold    Overflow  DRC    Cells     Area       Record
+======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
+01      synthesis                  n/a         n/a        n/a     n/a       n/a    76,230    32,517     01
+02      placement                  -573.6      -573.6     n/a     n/a       n/a    76,230    32,517     02
+02b     placement (fixed SDC)      +10.4       0          n/a     n/a       n/a    76,230    32,517     02
+03      clock tree                 -23.3       -925.6     +15.0   n/a       n/a    69,322    32,517     03
+03b     clock tree (fixed SDC)     +2.6        0          +2.0    n/a       n/a    69,322    32,517     03
+04      detailed route             +22.0       0          +12.2   0         336    69,322    32,517     04
+04b     detailed route (pins)      +20.1       0          +11.0   0         0      69,322    32,517     04
+05      sign-off                   +19.3       0          +10.3   0         0      69,322    32,517     05
+06      sign-off                   +19.3       0          +11.1   0         0      69,030    32,517     06
+07      sign-off                   +12.6       0          +8.8    0         0      69,030    32,517     07
+08      sign-off, PASS             +25.4       0          +11.6   0         0      69,030    32,517     08
+09      clean make signoff         +25.4       0          +11.6   0         0      69,030    32,517     09
+10      column sign-off, OPEN      +145.5      0          +21.4   0         n/a    0         130,069    10
+11      clean make signoff         +25.4       0          +11.6   0         0      69,030    32,517     11
+12      DRC seeds, both levels     n/a         n/a        n/a     n/a       0      69,030    32,517     12
+13      release 1.0, block PASS    +25.4       0          +11.6   0         0      69,030    32,517     13
+13c     release 1.0, column        +145.5      0          +21.4   0         n/a    0         130,069    13
+======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
-Area is in the records. Cells are those of the synthesized netlist. From
+Area is the die area in um2, fixed from run 01 on (the column's is four
+blocks). Cells are those of the synthesized netlist. From
 run 05 on, the figures are the sign-off command's, with extracted
 parasitics at every corner; global routing overflowed nowhere against the
 real tracks in any run. runs/signoff.csv is written by the sign-off
 command's ``--record`` option and holds the figures of run 08 for the block
-and of run 10 for the column. Run 10's slacks are the column's, through the
+and of run 10 for the column, which the recorded runs of run 13 rewrote
+unchanged. Run 10's slacks are the column's, through the
 blocks' timing views, and the column has no standard cell of its own.
 
 The pictures layout.png (the block) and column.png (the column) are
