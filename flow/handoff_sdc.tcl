@@ -33,7 +33,7 @@ read_spef $build/tumut_cmd.spef
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Constraints with every helper resolved to numbers
+# Constraints with every computed value written as a number
 read_sdc constraints/tumut_cmd.sdc
 write_sdc -digits 3 $::env(SDC_OUT)
 report_checks -path_delay max -digits 3 -format end -group_path_count 1
