@@ -175,20 +175,26 @@ MEMORY_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x6
 DRC_SEEDS   ?= 1 2 3
 LEVEL       ?= $(BLOCK)
 
-.PHONY: drc_seeds drc_coverage
+.PHONY: drc_seeds drc_screen drc_coverage
 
+# Each seed runs whole; the target fails if any of them did
 drc_seeds:
 	@mkdir -p build/drc
-	for seed in $(DRC_SEEDS); do \
+	status=0; for seed in $(DRC_SEEDS); do \
 	    signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(THREADS) --out build/drc/$(LEVEL)_seed$$seed \
-	        > build/drc/$(LEVEL)_seed$$seed.log 2>&1; \
-	done
+	        > build/drc/$(LEVEL)_seed$$seed.log 2>&1 || { echo "seed $$seed: see build/drc/$(LEVEL)_seed$$seed.log"; status=1; }; \
+	done; exit $$status
 
+# The windows that seeds would judge, read from their cut alone
+drc_screen:
+	scripts/drc_screen.sh $(LEVEL) $(DRC_SEEDS)
+
+# Runs are the folders among build/drc/LEVEL_seed*, not their logs
 drc_coverage:
-	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(BUILD)/final.def build/signoff/$(BLOCK) build/drc/$(BLOCK)_seed* \
-	    --lef $(MEMORY_LEFS)
-	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(COLUMN_BUILD)/final.def build/signoff/$(COLUMN) build/drc/$(COLUMN)_seed* \
-	    --block-def $(BUILD)/final.def --lef $(MEMORY_LEFS)
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(BUILD)/final.def build/signoff/$(BLOCK) \
+	    $$(ls -dv build/drc/$(BLOCK)_seed* | grep -v '\.log$$') --lef $(MEMORY_LEFS)
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(COLUMN_BUILD)/final.def build/signoff/$(COLUMN) \
+	    $$(ls -dv build/drc/$(COLUMN)_seed* | grep -v '\.log$$') --block-def $(BUILD)/final.def --lef $(MEMORY_LEFS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels, with a manifest

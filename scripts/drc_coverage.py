@@ -3,8 +3,10 @@
 # drc_coverage.py : windows judged by sampled DRC runs, and their union
 # ============================================================================
 # Run with the klayout Python module. Each folder is the --out of one
-# sign-off run that held the drc check. Markers of the rules that the run
-# judged are placed against the memory outlines.
+# sign-off run that held the drc check. On the block, every marker fails;
+# on the column, markers of the rules that the run judged are placed against
+# the memory outlines. With --cut-only, the folders are runs stopped after
+# their window cut, and only the grid squares of their windows are listed.
 
 import argparse
 import json
@@ -27,6 +29,8 @@ parser.add_argument("definition", type=Path, help="DEF of the level")
 parser.add_argument("runs", type=Path, nargs="+", help="--out folders of sign-off runs")
 parser.add_argument("--block-def", type=Path, help="the block's DEF, for a column's memories")
 parser.add_argument("--lef", type=Path, nargs="*", default=[], help="LEFs of the memories")
+parser.add_argument("--cut-only", action="store_true",
+                    help="list the grid squares of each folder's window files, for runs stopped after the cut")
 args = parser.parse_args()
 definition = args.definition.read_text(errors="replace")
 
@@ -111,6 +115,23 @@ def locate(path):
     return column, line
 
 
+# Squares of window files alone, for runs stopped once the windows were cut
+if args.cut_only:
+    for folder in args.runs:
+        files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+        if not files:
+            sys.exit(f"drc_coverage: FAIL, {folder} holds no window files")
+        squares = sorted({locate(path) for path in files})
+        if len(squares) != len(files):
+            sys.exit(f"drc_coverage: FAIL, two window files of {folder} fall on one grid square")
+        print(folder.name, " ".join(f"{column},{line}" for column, line in squares))
+    sys.exit(0)
+
+# A block's run reads its memories as black boxes, so any marker there is a
+# violation; a column's run counts the memories' LEF shapes nested in the
+# blocks' GDS, and only markers outside their outlines are
+excusing = outlines if args.block_def else []
+
 # Each run
 judged = set()
 strays = 0
@@ -143,6 +164,8 @@ for folder in args.runs:
     stock = figures.get("drc_stock_markers", {}).get("value")
     if markers is None or stock is None:
         sys.exit(f"drc_coverage: FAIL, {report_file} gives no marker counts")
+    if not args.block_def and (check["status"] != "pass" or markers):
+        sys.exit(f"drc_coverage: FAIL, the block's run {folder} has {markers} markers ({check['status']})")
     judged_rules = {item["name"][5:] for item in check.get("items", []) if item["name"].startswith("rule/")}
     inside = outside = 0
     for line in (folder / "drc" / "violations.txt").read_text().splitlines():
@@ -152,7 +175,7 @@ for folder in args.runs:
         if words[0] not in judged_rules:
             continue
         box = db.DBox(*map(float, words[1:]))
-        if any(outline.enlarged(0.01).contains(box.p1) and outline.enlarged(0.01).contains(box.p2) for outline in outlines):
+        if any(outline.enlarged(0.01).contains(box.p1) and outline.enlarged(0.01).contains(box.p2) for outline in excusing):
             inside += 1
         else:
             outside += 1
@@ -174,4 +197,7 @@ for line in reversed(range(lines)):
 
 if strays:
     sys.exit(f"drc_coverage: FAIL, {strays} markers of judged rules lie outside every memory outline")
-print("drc_coverage: PASS, every marker of a judged rule lies inside a memory outline")
+if args.block_def:
+    print("drc_coverage: PASS, every marker of a judged rule lies inside a memory outline")
+else:
+    print("drc_coverage: PASS, no run of the block marks a judged rule")
