@@ -28,6 +28,12 @@ esac
 lefs=$(ls "$FLOW_HOME"/platforms/asap7/lef/fakeram_256x128.lef "$FLOW_HOME"/platforms/asap7/lef/fakeram_256x64.lef \
           "$FLOW_HOME"/platforms/asap7/lef/fakeram7_128x64.lef)
 
+if [ ! -s "$out/$level.squares" ]; then
+    echo "# Windows that each seed of the drc check of $level cuts, written by scripts/drc_screen.sh:" \
+         "the seed, then the grid squares (column,line) of its windows, counted from 0 at the south-west" \
+         > "$out/$level.squares"
+fi
+
 for seed in "$@"; do
     folder=$out/${level}_seed$seed
     rm -rf "$folder"
