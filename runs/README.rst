@@ -32,6 +32,7 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 12      DRC seeds, both levels     n/a         n/a        n/a     n/a       0      69,030    32,517     12
 13      release 1.0, block PASS    +25.4       0          +11.6   0         0      69,030    32,517     13
 13c     release 1.0, column        +145.5      0          +21.4   0         n/a    0         130,069    13
+14      block PASS, DRC seeds      +25.4       0          +11.6   0         0      69,030    32,517     14
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -43,6 +44,10 @@ command's ``--record`` option and holds the figures of run 08 for the block
 and of run 10 for the column, which the recorded runs of run 13 rewrote
 unchanged. Run 10's slacks are the column's, through the
 blocks' timing views, and the column has no standard cell of its own.
+Run 14 rebuilt the block on a new machine, signed it off whole again with
+the recorded figures, and ran further DRC seeds until 90.7% of its windows
+had been judged. runs/14_screened.squares lists the windows that each
+screened seed draws; scripts/drc_screen.sh generated it.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
