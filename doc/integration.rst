@@ -511,7 +511,7 @@ Both are limits of the sign-off command and stand in signoff/pending with a
        draw or in three further seeds (run 12). The column's own checks of
        pins, seams and straps pass.
    * - ``electrical``, ``port_buffers``
-     - 1,226 ports (runs 10 and 13)
+     - 1,226 ports (runs 10, 13 and 14)
      - The command sees no cell inside the block's timing view, so each
        column port seems to meet logic with no buffer.
      - Each column port joins exactly one block pin, which the column pin
@@ -545,7 +545,7 @@ block catches 93% of all mutants and 90% of the control draw, and the column
 
 The sign-off command's DRC judges a sample of windows of about 10 um, 69
 of the block's 345 and 267 of the column's 1,334 in each run. With further
-seeds (run 12), 283 of the block's windows (82.0%) and 745 of the
-column's (55.8%) have been judged, with no marker on the block and none on
+seeds, 313 of the block's windows (90.7%, run 14) and 745 of the column's
+(55.8%, run 12) have been judged, with no marker on the block and none on
 the column outside a memory outline. The rest of each die, mostly over the
 memories, has not been judged.
