@@ -503,7 +503,7 @@ Both are limits of the sign-off command and stand in signoff/pending with a
      - Reason
      - Stand-in
    * - ``drc``, rule M4.W.3
-     - 23,087 markers (runs 10 and 13)
+     - 23,087 markers (runs 10, 13 and 14)
      - Every marker lies inside a memory outline, on the memories' LEF shapes
        that the block's GDS carries. The block's own run takes the memories
        as black boxes.

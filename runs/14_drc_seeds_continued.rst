@@ -155,14 +155,17 @@ windows judged, north up and west left, one character a window (X judged,
 =============================================
 
 The column was rebuilt by the same ``make handoff``, and its electrical
-check was run again alone, with sign-off command 1.6d, the version of runs
-10 and 13:
+and drc checks were run again, each alone in its own folder, with sign-off
+command 1.6d, the version of runs 10 and 13 (the drc check at ten threads,
+beside the CI run):
 
 ::
 
     signoff run signoff/tumut_column.toml --only electrical -j 1 --out build/retry/column_electrical
+    signoff run signoff/tumut_column.toml --only drc -j 10 --out build/retry/column_drc
 
-It stays open on the same item with the same count as runs 10 and 13:
+The electrical check stays open on the same item with the same count as
+runs 10 and 13:
 
 ::
 
@@ -170,7 +173,25 @@ It stays open on the same item with the same count as runs 10 and 13:
             fail port_buffers: 1226 ports meet logic with no buffer or pad
             between: ahb_in_haddr[0], ... and 1221 more [open: tool: ...]
 
-The row stays as it is.
+The drc check, on its default draw of 267 windows, stays open on the same
+rule with the same count:
+
+::
+
+    OPEN  drc          3 of 4 items passed, 3207 s
+            fail rule/M4.W.3: 23087 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width' ... [open: tool: ...]
+            note: 414088 markers lie in 17 rules that stock blocks break too, and are not judged
+
+scripts/drc_coverage.py, given the column's DEF, the block's DEF and this
+folder, placed all 23,087 markers inside memory outlines and none outside:
+
+::
+
+    retry/column_drc    open    267 windows    23087 markers    0 outside
+    drc_coverage: PASS, every marker of a judged rule lies inside a memory outline
+
+Both rows stay as they are, with run 14 named in each.
 
 5. Not judged
 =============
