@@ -47,8 +47,9 @@ blocks' timing views, and the column has no standard cell of its own.
 Run 14 rebuilt the block on a new machine, signed it off whole again with
 the recorded figures, and ran further DRC seeds until 90.7% of its windows
 had been judged; the column's electrical and drc checks, run again alone,
-gave the counts of their 'tool:' rows unchanged. runs/14_screened.squares lists the windows that each
-screened seed draws; scripts/drc_screen.sh generated it.
+gave the counts of their 'tool:' rows unchanged. runs/14_screened.squares
+lists the windows that each screened seed draws; scripts/drc_screen.sh
+generated it.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
