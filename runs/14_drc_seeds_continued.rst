@@ -123,9 +123,10 @@ with the seed folders in the order of the table. It ended::
     drc_coverage: PASS, no run of the block marks a judged rule
 
 ``make drc_coverage`` runs the same block tally over all the block's seed
-folders and then the column's. On this machine its column part fails, since
-the column's whole run and seeds (those of run 12) were not rerun here, so
-the block's tally was run alone as above.
+folders and then the column's. Run here too, its block part gave the same
+union and PASS, and its column part failed (``build/signoff/tumut_column/report.json
+is missing``), since the column's whole run and seeds (those of run 12)
+were not rerun on this machine.
 
 No run found a marker of a judged rule. As in every run, the block's
 markers all lie in the 17 rules that stock blocks break too (111,014 to
