@@ -17,9 +17,10 @@ and are not counted either.
 1. Rebuild and whole sign-off
 =============================
 
-The layout was rebuilt from commit ``594181d`` with ``make handoff`` at eight
-threads, and the whole sign-off of the block was run on it at four threads,
-beside the screening below:
+The layout was rebuilt from the tree of commit ``594181d``, whose RTL,
+constraints, synthesis and layout scripts are those of release 1.0, with
+``make handoff`` at eight threads. The whole sign-off of the block was run
+on it at four threads, beside the screening below:
 
 ::
 
