@@ -79,7 +79,7 @@ Each seed below ran whole on its own:
 
     signoff run signoff/tumut_cmd.toml --only drc --seed N -j 4 --out build/drc/tumut_cmd_seedN
 
-through ``make drc_seeds`` at four threads (seed 126 at three), up to four
+through ``make drc_seeds`` at four threads (seeds 126 and 53 at three), up to four
 side by side. The table is the output of scripts/drc_coverage.py (``make
 drc_coverage``, block part), with the run time from each run's report,
 in the order that the runs were started.
