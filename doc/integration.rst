@@ -134,21 +134,36 @@ k times 142.560 um further north.
 
 Each clock has a buffered tree inside the block (specification, section 11
 Clock trees). The project's clock check (``make clock_tree``, with
-scripts/clock_tree.tcl) reads the arrival at every register clock pin from
+scripts/clock_tree.tcl) reads the arrival at every sink of each clock from
 the extracted parasitics, with the derates taken off, one corner a session,
-against 350 ps of insertion delay and 80 ps of skew. Its figures from the
-release run (run 13) are listed below. They equal those of runs 08 and 11.
+against 350 ps of insertion delay and 80 ps of skew. The sinks are the
+register clock pins and, on ``clk``, the clock pins of the eight memories.
+The check fails where a sink on the layout's clock nets has no arrival. Its
+figures on the release 1.0 layout (a clean build of commit ``4c722c4``,
+equal to that of run 13) are listed below, with the memory clock pins
+counted.
 
-==========  ======  ================  ========
-Clock       Corner  Insertion delay   Skew
-==========  ======  ================  ========
-``clk``     SS      286.4 ps          47.9 ps
-``clk``     TT      210.6 ps          36.2 ps
-``clk``     FF      169.8 ps          32.2 ps
-``hclk``    SS      136.8 ps          5.3 ps
-``hclk``    TT      102.7 ps          2.8 ps
-``hclk``    FF      83.7 ps           2.7 ps
-==========  ======  ================  ========
+==========  ======  ================  ========  ==============================
+Clock       Corner  Insertion delay   Skew      Latest sink
+==========  ======  ================  ========  ==============================
+``clk``     SS      324.2 ps          85.7 ps   ``u_orig_ram_0.u_macro/clk``
+``clk``     TT      243.5 ps          69.1 ps   ``u_orig_ram_0.u_macro/clk``
+``clk``     FF      197.6 ps          60.0 ps   ``u_orig_ram_0.u_macro/clk``
+``hclk``    SS      136.8 ps          5.3 ps    a configuration register
+``hclk``    TT      102.7 ps          2.8 ps    a configuration register
+``hclk``    FF      83.7 ps           2.7 ps    a configuration register
+==========  ======  ================  ========  ==============================
+
+The skew of ``clk`` at SS misses its target by 5.7 ps. It runs from a
+register of the cost unit at 238.5 ps to the clock pin of the memory
+``u_orig_ram_0`` at 324.2 ps. Each memory clock pin is driven by a
+``BUFx4_ASAP7_75t_L`` of its own, which is slow into the pin's 25 fF. The
+registers alone span 47.9 ps at SS, 36.2 ps at TT and 32.2 ps at FF, the
+figures that runs 08, 11 and 13 gave without the memories. The miss stands in
+signoff/pending with the proposed fix, and it waits for the next layout
+change because the ECO keeps the clock tree frozen. The miss lies inside the
+block, whose sign-off timing includes the memory clock arrivals, and the
+arrivals of section 3.2 are unchanged.
 
 The sign-off command gives a clock latency of 241 ps, a skew of 46 ps and a
 clock slew of 26 ps (runs 08 and 13).

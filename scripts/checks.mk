@@ -36,6 +36,7 @@ clock_tree view_slack flat_timing: THREADS = 4
 # Clock trees, one corner a session
 # ----------------------------------------------------------------------------
 
+# Each session must judge insertion and skew of both clocks
 clock_tree:
 	@mkdir -p $(CHECKS)/clock_tree
 	@failed=0; for corner in SS TT FF; do \
@@ -43,6 +44,8 @@ clock_tree:
 	    env CHECK_CORNER=$$corner CHECK_LAYOUT=$(CHECK_BLOCK)/route.odb CHECK_SPEF=$(CHECK_BLOCK)/tumut_cmd.spef \
 	        $(LAYOUT) scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
 	    $(call check_session,$$log,clock_tree $$corner); \
+	    figures=$$(grep -cE '^(PASS|FAIL) clock_tree '$$corner' (clk |hclk) *(insertion|skew) ' $$log); \
+	    if [ $$figures -ne 4 ]; then echo "FAIL clock_tree $$corner: $$figures of 4 figures, see $$log"; failed=1; fi; \
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------

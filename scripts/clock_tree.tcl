@@ -5,7 +5,7 @@
 set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "build/tumut_cmd/route.odb"}]
 set spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "build/tumut_cmd/tumut_cmd.spef"}]
-set sdc    constraints/tumut_cmd.sdc
+set sdc    [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/tumut_cmd.sdc"}]
 
 set insertion_limit 350.0
 set skew_limit      80.0
@@ -47,68 +47,141 @@ puts "note: clock_tree $check_corner: read $layout, $spef and $sdc"
 unset_timing_derate
 
 # ----------------------------------------------------------------------------
-# Arrivals at the register clock pins
+# Sinks on the layout's clock nets
+# ----------------------------------------------------------------------------
+
+# Buffers, inverters and clock gates are followed to the pins they drive, and
+# every other pin on a clock net is a sink. The timer's own list of clock pins
+# is held against this one, so that a pin it leaves out (a missing clock pin
+# in a Liberty view, an arc disabled in the constraints) fails the check.
+proc tree_sinks {clock} {
+    set sinks {}
+    set nets [get_nets -of_objects [get_property [get_clocks $clock] sources]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter] \
+                    || [get_property $cell is_clock_gate]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend sinks [get_full_name $pin]
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $nets -filter "direction == output"] {
+            lappend sinks [get_full_name $port]
+        }
+        set nets $next
+    }
+    return [lsort -unique $sinks]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals at every sink, memory clock pins included
 # ----------------------------------------------------------------------------
 
 set failed 0
+set verdicts 0
 foreach clock {clk hclk} {
-    set latest  -1e9
-    set earliest 1e9
-    set registers 0
-    set macro_latest -1e9
-    set macros 0
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            puts "FAIL clock_tree $check_corner $clock: no clock arrival at [get_full_name $pin]"
-            exit 1
-        }
+    if {[get_clocks -quiet $clock] eq ""} {
+        puts "FAIL clock_tree $check_corner $clock: no such clock in $sdc"
+        set failed 1
+        continue
+    }
 
-        # Memories hang on register leaves and are shown, not judged
-        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-            set macro_latest [expr {max($macro_latest, $arrival)}]
-            incr macros
-            continue
+    set timed {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lappend timed [get_full_name $pin]
+    }
+    set timed [lsort -unique $timed]
+    set sinks [tree_sinks $clock]
+
+    set untimed {}
+    foreach name $sinks {
+        if {[lsearch -sorted -exact $timed $name] < 0} {
+            lappend untimed $name
         }
-        if {[get_property $cell is_clock_gate]} {
+    }
+    set off_tree {}
+    foreach name $timed {
+        if {[lsearch -sorted -exact $sinks $name] < 0} {
+            lappend off_tree $name
+        }
+    }
+    if {[llength $untimed] > 0} {
+        puts "FAIL clock_tree $check_corner $clock: [llength $untimed] sinks of the tree are no clock pins to the timer, first [lindex $untimed 0]"
+        set failed 1
+    }
+    if {[llength $off_tree] > 0} {
+        puts "FAIL clock_tree $check_corner $clock: [llength $off_tree] clock pins lie off the tree, first [lindex $off_tree 0]"
+        set failed 1
+    }
+
+    # The rising edge is read at every sink
+    set latest   -1e9
+    set earliest  1e9
+    set unread   {}
+    set memories 0
+    set registers_latest   -1e9
+    set registers_earliest  1e9
+    foreach name $sinks {
+        set pin [get_pins -quiet $name]
+        set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            lappend unread $name
             continue
         }
         if {$arrival > $latest} {
             set latest $arrival
-            set latest_pin [get_full_name $pin]
+            set latest_pin $name
         }
         if {$arrival < $earliest} {
             set earliest $arrival
-            set earliest_pin [get_full_name $pin]
+            set earliest_pin $name
         }
-        incr registers
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            incr memories
+        } else {
+            set registers_latest   [expr {max($registers_latest, $arrival)}]
+            set registers_earliest [expr {min($registers_earliest, $arrival)}]
+        }
+    }
+    if {[llength $unread] > 0} {
+        puts "FAIL clock_tree $check_corner $clock: no clock arrival at [llength $unread] sinks, first [lindex $unread 0]"
+        set failed 1
+    }
+    if {[llength $sinks] == [llength $unread]} {
+        puts "FAIL clock_tree $check_corner $clock: no sink with a clock arrival"
+        set failed 1
+        continue
     }
 
-    if {$registers == 0} {
-        puts "FAIL clock_tree $check_corner $clock: no register clock pins found"
-        exit 1
-    }
+    # A sink that was not read leaves the figures short, so they cannot pass
+    set complete [expr {[llength $unread] == 0 && [llength $untimed] == 0 && [llength $off_tree] == 0}]
+    set judged [expr {[llength $sinks] - [llength $unread]}]
     set skew [expr {$latest - $earliest}]
 
-    set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        set failed 1
-    }
-    puts [format "%s clock_tree %s %-4s insertion %6.1f ps (limit %.0f) at %s, over %d register clock pins" \
-        $verdict $check_corner $clock $latest $insertion_limit $latest_pin $registers]
+    set verdict [expr {$complete && $latest <= $insertion_limit ? "PASS" : "FAIL"}]
+    puts [format "%s clock_tree %s %-4s insertion %6.1f ps (limit %.0f), %s to %s, over %d sinks" \
+        $verdict $check_corner $clock $latest $insertion_limit $clock $latest_pin $judged]
+    set failed [expr {$failed || $verdict eq "FAIL"}]
 
-    set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        set failed 1
-    }
-    puts [format "%s clock_tree %s %-4s skew      %6.1f ps (limit %.0f), earliest %.1f ps at %s" \
-        $verdict $check_corner $clock $skew $skew_limit $earliest $earliest_pin]
+    set verdict [expr {$complete && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+    puts [format "%s clock_tree %s %-4s skew      %6.1f ps (limit %.0f), %.1f ps at %s to %.1f ps at %s" \
+        $verdict $check_corner $clock $skew $skew_limit $earliest $earliest_pin $latest $latest_pin]
+    set failed [expr {$failed || $verdict eq "FAIL"}]
+    incr verdicts 2
 
-    if {$macros > 0} {
-        puts [format "note: clock_tree %s %s: %d memory clock pins not judged, latest %.1f ps" \
-            $check_corner $clock $macros $macro_latest]
+    if {$memories > 0} {
+        puts [format "note: clock_tree %s %s: %d of the sinks are memory clock pins, the registers alone span %.1f to %.1f ps (%.1f ps)" \
+            $check_corner $clock $memories $registers_earliest $registers_latest [expr {$registers_latest - $registers_earliest}]]
     }
+}
+
+if {$verdicts != 4} {
+    puts "FAIL clock_tree $check_corner: $verdicts of 4 figures judged"
+    set failed 1
 }
 
 exit $failed
