@@ -147,8 +147,9 @@ Register write while a header is accepted                   the order is free: t
 Configuration write between overlapping jobs                each job keeps the copy taken at its header, however long it
                                                             stays inside
 Transfer while ``hresetn`` is low                           ERROR, two cycles
-Data phase under way when ``hresetn`` falls                 OKAY; a read returns the value from before the reset, a write
-                                                            is lost (design review, finding R5)
+Write in its data phase when ``hresetn`` falls              ERROR, two cycles: ``hreadyout`` falls with the reset; the write
+                                                            is not taken (release 1.1; release 1.0 gave OKAY and lost it)
+Read in its data phase when ``hresetn`` falls               OKAY, with the value from before the reset
 ``JOB_COUNT`` read after ``hresetn``                        0 until its first snapshot after the reset, then the ``clk``
                                                             domain's counts, which ``hresetn`` does not reset
 Transfer in the first cycles after ``hresetn`` rises        ERROR when its address phase is sampled at or before the second
@@ -162,7 +163,8 @@ Job beat in the first cycle after ``rst_n`` rises           not accepted; ``job_
                                                             has arrived, then beats up to the next header are dropped
 Job beat while ``hresetn`` is low                           accepted as usual, with the copy in effect in ``clk``
 ``rst_n`` while jobs are inside                             all are dropped; their results never appear
-``rst_n`` pulse that spans no ``clk`` edge                  outside the specification, which asks each reset to stay
-                                                            low across a rising edge of its clock. Under 0.5 ns, with a
-                                                            copy in flight, the copy may be taken again
+``rst_n`` pulse of 50 ps or more while a copy is in         ``job_ready`` rises only after a copy loaded after the pulse has
+flight, with or without a ``clk`` edge inside it            arrived (release 1.1). Release 1.0 asked each reset to span a
+                                                            rising edge of its clock; under 0.5 ns without one, the old
+                                                            copy could be taken again
 ==========================================================  ===============================================================

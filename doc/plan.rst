@@ -526,16 +526,18 @@ again from the registers, and ``job_ready`` rises once the copy has arrived.
 The input then accepts and drops beats until a header arrives (section 2.6),
 so a source that kept sending during the reset is picked up at its next job.
 
-Each reset must stay asserted across at least one rising edge of its own
-clock. An ``rst_n`` pulse that spans no ``clk`` edge and lasts less than
-0.5 ns can fall while a configuration copy is in flight and let the compute
-side take that copy again when it leaves reset, before the ``hclk`` side has
-dropped the request. ``job_ready`` then rises about 6 ns after the pulse, and
-a job may run with a copy older than the last write. Pulses that span a
-``clk`` edge were handled as above down to 50 ps (the reset pulse probe of
-the test folder). ``hresetn`` pulses of 0.05 to 2.6 ns, with no rising ``hclk`` edge inside,
-one or two, were handled as the next paragraph describes in all 162,500
-trials of the fabric reset probe, so for ``hresetn`` the rule is a margin.
+The ``clk`` side of the configuration crossing leaves reset with its request
+synchronizer and its acknowledge high, so it takes a copy only after it has
+read the request low (release 1.1). A request that was in flight when a reset
+fell is dropped by the ``hclk`` side, which is then in reset too, and is never
+taken. ``job_ready`` therefore rises only once a copy loaded after the reset
+has arrived, and every job accepted after the reset uses the last written
+configuration. This holds for an ``rst_n`` pulse of any width from 50 ps, with
+or without a ``clk`` edge inside it, so the pulse rule of release 1.0 (each
+reset asserted across a rising edge of its own clock) is not needed in release
+1.1. A pulse shorter than the minimum pulse width of the synchronizers' reset
+pins in the library (16 to 33 ps) is outside the specification, because it
+may leave them unreset.
 
 A fabric reset (``hresetn`` alone) returns the registers to their defaults.
 While the fabric domain is in reset, and until its synchronizer releases,
@@ -544,13 +546,40 @@ response from a small response machine that has no reset. Jobs keep flowing.
 When the reset ends, the defaults are sent to the ``clk`` domain, and they
 apply from the next header accepted after they arrive.
 
-A transfer whose address phase was sampled before ``hresetn`` fell still
-completes with OKAY. A read returns the value from before the reset, and a
-write is lost, because its commit is held in reset (finding R5 of the design
-review, which an ECO is to fix). ``JOB_COUNT`` reads 0 from the fall until
-its first snapshot after the reset, 23.0 to 26.4 ns after the rise in the
-probe, and then the counts of the ``clk`` domain, which ``hresetn`` does not
-reset.
+A transfer whose address phase was sampled before ``hresetn`` fell is in its
+data phase when the reset asserts. A write then ends with a two-cycle ERROR
+response (release 1.1): ``hreadyout`` falls with the reset, so the rising
+``hclk`` edge that ends the data phase sees ``hreadyout`` low and ``hresp``
+high, and the next cycle has ``hreadyout`` high and ``hresp`` high. The write
+does not take effect, since its commit is held in reset. A read completes with
+OKAY and no wait state, and returns the value from before the reset. A read
+has no effect to lose, and that value was the register's content when its
+address phase was sampled. ``JOB_COUNT`` reads 0 from the fall until its first
+snapshot after the reset, 23.0 to 26.4 ns after the rise in the probe, and
+then the counts of the ``clk`` domain, which ``hresetn`` does not reset.
+
+The ERROR answer of a write follows the reset without a clock, through the
+fabric reset synchronizer's asynchronous clear. An ``hresetn`` fall closer to
+the rising ``hclk`` edge than that path's delay plus the master's setup time
+is outside the specification: the edge may see either answer, and the master
+may sample ``hreadyout`` while it changes. Such a write either ends in ERROR
+or completes with OKAY and is lost.
+
+The outcomes that release 1.1 changed are listed below.
+
+=================================  ================================  ================================
+Case                               Release 1.0                       Release 1.1
+=================================  ================================  ================================
+``rst_n`` pulse under 0.5 ns with  the old copy may be taken again;  ``job_ready`` waits for a fresh
+no ``clk`` edge, copy in flight    ``job_ready`` about 6 ns after    copy; jobs use the last written
+                                   the pulse                         configuration
+Reset pulse rule                   each reset asserted across a      none; pulses from 50 ps
+                                   rising edge of its own clock
+Write in its data phase when       OKAY, write lost                  two-cycle ERROR, write not
+``hresetn`` falls                                                    taken
+Read in its data phase when        OKAY, value from before the       unchanged
+``hresetn`` falls                  reset
+=================================  ================================  ================================
 
 9.3 Configuration crossing
 --------------------------
@@ -570,7 +599,9 @@ register with no reset and a four-phase request and acknowledge:
 The holding register changes only between transfers, and a load that has
 started always reads stable data, even when ``hresetn`` falls while the
 request is in flight. The request is dropped while either domain is in reset,
-and the acknowledge likewise. The ``hclk`` side marks the configuration for
+and the acknowledge is held high, so that the ``clk`` side waits for the
+request to read low before it takes the next copy (release 1.1; release 1.0
+dropped the acknowledge too). The ``hclk`` side marks the configuration for
 sending after every write to a configuration register and after either
 reset ends.
 ``STATUS.cfg_pending`` is high from a write until the copy of that write has
@@ -753,3 +784,45 @@ Clock      SS        TT        FF
 ``clk``    242.5     179.3     144.4
 ``hclk``   132.4     99.6      81.1
 =========  ========  ========  ========
+
+13. ECO 1 (release 1.1)
+=======================
+
+Release 1.1 fixes findings R4 and R5 of the design review in release 1.0's
+routed block as a functional ECO. The outline, pins, memories, power grid and
+clock trees stay as they are, and release 1.0's RTL, constraints and stage
+scripts still build release 1.0. The plan is below.
+
+1. RTL change (``eco/eco1_rtl.patch``). In ``ahb_regs``, the request
+   synchronizer of the configuration crossing's ``clk`` side resets to 1
+   instead of 0, and so does the acknowledge ``config_ack``. The ``clk`` side
+   then takes a copy only after it has read the request low (section 9.2). In
+   ``ahb_response``, ``error_first`` also rises when the fabric reset is
+   asserted in the data phase of a write, which gives that write the
+   two-cycle ERROR response.
+2. Registers and cells. The change touches the next-state logic of four
+   registers (``u_config_request_sync.first_stage``, ``second_stage``,
+   ``config_ack`` and ``u_response.error_second``) and the logic of the two
+   outputs ``ahb_rsp_hreadyout`` and ``ahb_rsp_hresp``. Every other register
+   and output keeps its logic, which the equivalence checks prove against the
+   resynthesized netlist. No register is added, so no scan chain changes and
+   the chain lengths stay as in release 1.0.
+3. Cells and nets. A first synthesis of the patched RTL with release 1.0's
+   settings gives fan-in cones of 15 cells for these six endpoints, traced
+   back to registers and the ``test_mode`` input (``flow/eco_cones.py``).
+   They replace 7 cells of the old cones, which are removed once nothing
+   reads them. About 11 nets are routed again: the cones' own nets, the
+   endpoints' inputs and the register outputs that gain a load.
+4. Layout (``flow/eco.tcl``). The new cells start at the mean of the pins
+   they connect to. Fill within 5 um of them is taken out, every other cell is
+   locked, and the detailed placer legalizes the new cells alone. Fill that no
+   new cell covers is put back with its old name and place, and the gaps left
+   take new fill after routing. The changed nets lose their wires and are
+   routed again by the incremental global router and the detailed router.
+   Release 1.0's finish, GDS and view scripts then run on the ECO's own build
+   folder.
+5. Targets. No cell of release 1.0 moves (``cells_moved`` 0). At most 30
+   cells are added, twice the cones' 15, and at most 100 nets are rerouted, a
+   margin for the router's moves of neighbouring wires. These bounds stand as
+   goals in the ECO's sign-off configurations, and every limit of release 1.0
+   holds.
