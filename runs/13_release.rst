@@ -8,7 +8,8 @@ Run 13: release 1.0 from a clean checkout
 ==========================================================
 
 Release 1.0 was built from a fresh clone of commit ``015a918``, the release
-candidate, tagged ``v1.0``. Three steps were run in it at eight threads:
+candidate, which names the release (the repository holds no tag for it).
+Three steps were run in it at eight threads:
 ``make signoff SIGNOFF_ARGS=--record``, ``make handoff``, and then the
 sign-off command with ``--release`` on each level, each with its own output
 folder (the block's at four threads and the column's at six, beside other
