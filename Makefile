@@ -200,23 +200,152 @@ drc_coverage:
 # Hand-off views of both levels, with a manifest
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF     := build/handoff
+HANDOFF_1_0 := build/handoff_1.0
 
-.PHONY: handoff
+.PHONY: handoff handoff_1.0
 
-handoff: gds views column
+# Release 1.1: the ECO block and its column
+handoff: eco_gds eco_views eco_column
 	@mkdir -p $(HANDOFF)
 	for mode in func shift; do \
-	    env BUILD_DIR=$(BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	    env BUILD_DIR=$(ECO_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	        > $(ECO_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(ECO_LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	env BUILD_DIR=$(ECO_COLUMN_BUILD) BLOCK_LEF=$(ECO_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	    > $(ECO_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO_COLUMN_LOGS)/netlist.log; exit 1; }
+	python3 scripts/handoff.py $(HANDOFF) \
+	    $(ECO_BUILD)/final.gds=$(BLOCK).gds $(ECO_BLOCK_LEF) \
+	    $(ECO_BUILD)/$(BLOCK)_SS.lib $(ECO_BUILD)/$(BLOCK)_TT.lib $(ECO_BUILD)/$(BLOCK)_FF.lib \
+	    $(ECO_BUILD)/final.v=$(BLOCK).v $(ECO_BUILD)/$(BLOCK).spef \
+	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(ECO_BUILD)/$(BLOCK)_SS_arrival.tcl $(ECO_BUILD)/$(BLOCK)_TT_arrival.tcl $(ECO_BUILD)/$(BLOCK)_FF_arrival.tcl \
+	    $(ECO_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+
+# Release 1.0, from the frozen sources
+handoff_1.0: gds views column
+	@mkdir -p $(HANDOFF_1_0)
+	for mode in func shift; do \
+	    env BUILD_DIR=$(BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF_1_0)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
 	        > $(LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(LOGS)/handoff_$$mode.log; exit 1; }; \
 	done
-	env BUILD_DIR=$(COLUMN_BUILD) BLOCK_LEF=$(BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	env BUILD_DIR=$(COLUMN_BUILD) BLOCK_LEF=$(BLOCK_LEF) NETLIST_OUT=$(HANDOFF_1_0)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
 	    > $(COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(COLUMN_LOGS)/netlist.log; exit 1; }
-	python3 scripts/handoff.py $(HANDOFF) \
+	python3 scripts/handoff.py $(HANDOFF_1_0) \
 	    $(BLOCK_GDS)=$(BLOCK).gds $(BLOCK_LEF) $(BLOCK_LIBS) $(BUILD)/final.v=$(BLOCK).v $(BUILD)/$(BLOCK).spef \
-	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(HANDOFF_1_0)/$(BLOCK)_func.sdc $(HANDOFF_1_0)/$(BLOCK)_shift.sdc \
 	    $(BUILD)/$(BLOCK)_SS_arrival.tcl $(BUILD)/$(BLOCK)_TT_arrival.tcl $(BUILD)/$(BLOCK)_FF_arrival.tcl \
-	    $(COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+	    $(COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF_1_0)/$(COLUMN).v
+
+# ============================================================================
+# ECO 1: reset hazards fixed in release 1.0's routed block (release 1.1)
+# ============================================================================
+# The patches apply to a copy of the sources; rtl/ and tb/ stay as frozen.
+# The endpoints are the registers and outputs whose logic the patch changes,
+# and the equivalence checks prove that no other endpoint changed.
+
+ECO_SRC          := build/eco1
+ECO_BUILD        := build/$(BLOCK)_eco1
+ECO_LOGS         := $(ECO_BUILD)/logs
+ECO_PATCHES      := eco/eco1_rtl.patch eco/eco1_tb.patch
+ECO_ENDPOINTS    := u_ahb_regs.u_config_request_sync.first_stage u_ahb_regs.u_config_request_sync.second_stage \
+                    u_ahb_regs.config_ack u_ahb_regs.u_response.error_second ahb_rsp_hreadyout ahb_rsp_hresp
+ECO_ORIGINALS    := $(shell find rtl tb tests sim model -type f | sort)
+ECO_ENV          := env BUILD_DIR=$(ECO_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
+ECO_COLUMN_BUILD := build/$(COLUMN)_eco1
+ECO_COLUMN_LOGS  := $(ECO_COLUMN_BUILD)/logs
+ECO_BLOCK_LEF    := $(ECO_BUILD)/$(BLOCK).lef
+
+.PHONY: eco_sources eco_synth eco eco_final eco_gds eco_views eco_column eco_handoff
+
+eco_sources:
+	$(STAGE) $(ECO_SRC)/stamp --in $(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_sources.sh \
+	    --out $(ECO_SRC)/rtl/files.f $(ECO_SRC)/tb/tumut_cmd_tb.sv -- \
+	    scripts/eco_sources.sh $(ECO_SRC) $(ECO_PATCHES)
+
+# The frozen synthesis script, on the patched copy
+eco_synth: eco_sources
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_BUILD)/files.f
+	$(STAGE) $(ECO_BUILD)/stamps/synth --in $(ECO_BUILD)/files.f $(shell sed -n 's|^rtl/|$(ECO_SRC)/rtl/|p' rtl/files.f) \
+	    $(SDC) tools/synth.tcl tools/tools.mk \
+	    --out $(ECO_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE) $(BLOCK) $(ECO_BUILD)/files.f $(SDC) $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/synth $(THREADS) \
+	        > $(ECO_LOGS)/synth.log 2>&1 || (tail -40 $(ECO_LOGS)/synth.log; exit 1)'
+
+# Cones of the changed endpoints, laid into release 1.0's routed block
+eco: eco_synth route
+	$(STAGE) $(ECO_BUILD)/stamps/cones --in $(ECO_BUILD)/synth.v flow/eco_cones.py \
+	    --out $(ECO_BUILD)/eco_edits.tcl -- \
+	    python3 flow/eco_cones.py $(ECO_BUILD)/synth.v --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) \
+	        --endpoint $(ECO_ENDPOINTS) --out $(ECO_BUILD)/eco_edits.tcl
+	$(STAGE) $(ECO_BUILD)/stamps/eco --in $(BUILD)/route.odb $(ECO_BUILD)/eco_edits.tcl $(SDC) flow/platform.tcl flow/eco.tcl \
+	    --out $(ECO_BUILD)/route.odb -- \
+	    sh -c '$(ECO_ENV) ECO_START=$(BUILD)/route.odb ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl $(LAYOUT) flow/eco.tcl \
+	        > $(ECO_LOGS)/eco.log 2>&1 || (tail -40 $(ECO_LOGS)/eco.log; exit 1)'
+
+# The frozen finish, GDS and view scripts on the ECO's own folder
+eco_final: eco
+	$(STAGE) $(ECO_BUILD)/stamps/final --in $(ECO_BUILD)/route.odb $(SDC) flow/platform.tcl flow/finish.tcl \
+	    --out $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BLOCK_LEF) $(ECO_BUILD)/tumut_cmd.spef -- \
+	    sh -c '$(ECO_ENV) $(LAYOUT) flow/finish.tcl > $(ECO_LOGS)/final.log 2>&1 || (tail -40 $(ECO_LOGS)/final.log; exit 1)'
+
+eco_gds: eco_final
+	$(STAGE) $(ECO_BUILD)/stamps/gds --in $(ECO_BUILD)/final.def flow/gds.py --out $(ECO_BUILD)/final.gds -- \
+	    klayout -zz -r flow/gds.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$(ECO_BUILD)/final.gds \
+	    -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+eco_views: eco_final
+	for corner in slow typical fast; do \
+	    tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+	    $(STAGE) $(ECO_BUILD)/stamps/view_$$corner --in $(ECO_BUILD)/route.odb $(ECO_BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
+	        --out $(ECO_BUILD)/tumut_cmd_$$tag.lib $(ECO_BUILD)/tumut_cmd_$${tag}_arrival.tcl -- \
+	        sh -c "env BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
+# The column of four ECO blocks, by the frozen column scripts
+eco_column: eco_sources eco_gds eco_final
+	@mkdir -p $(ECO_COLUMN_LOGS) $(ECO_COLUMN_BUILD)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_COLUMN_BUILD)/files.f
+	$(STAGE) $(ECO_COLUMN_BUILD)/stamps/synth --in $(ECO_COLUMN_BUILD)/files.f $(ECO_SRC)/rtl/tumut_column.sv \
+	    $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk --out $(ECO_COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(ECO_COLUMN_BUILD)/files.f $(ECO_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
+	        $(ECO_COLUMN_BUILD)/synth.v $(ECO_COLUMN_BUILD)/reports/synth $(THREADS) > $(ECO_COLUMN_LOGS)/synth.log 2>&1 \
+	        || (tail -40 $(ECO_COLUMN_LOGS)/synth.log; exit 1)'
+	$(STAGE) $(ECO_COLUMN_BUILD)/stamps/layout --in $(ECO_COLUMN_BUILD)/synth.v $(ECO_BLOCK_LEF) flow/column.tcl \
+	    --out $(ECO_COLUMN_BUILD)/final.def $(ECO_COLUMN_BUILD)/final.odb -- \
+	    sh -c 'env BUILD_DIR=$(ECO_COLUMN_BUILD) BLOCK_LEF=$(ECO_BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(ECO_COLUMN_LOGS)/layout.log 2>&1 \
+	        || (tail -40 $(ECO_COLUMN_LOGS)/layout.log; exit 1)'
+	$(STAGE) $(ECO_COLUMN_BUILD)/stamps/gds --in $(ECO_COLUMN_BUILD)/final.def $(ECO_BLOCK_LEF) $(ECO_BUILD)/final.gds flow/column_gds.py \
+	    --out $(ECO_COLUMN_BUILD)/final.gds -- \
+	    klayout -zz -r flow/column_gds.py -rd def_file=$(ECO_COLUMN_BUILD)/final.def -rd gds_file=$(ECO_COLUMN_BUILD)/final.gds \
+	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(ECO_BLOCK_LEF)" \
+	    -rd block_gds=$(ECO_BUILD)/final.gds -rd block=$(BLOCK)
+	python3 scripts/bump_sources.py $(ECO_COLUMN_BUILD)/final.def --check signoff/$(COLUMN)_eco1.toml
+	python3 scripts/check_column_pins.py $(ECO_COLUMN_BUILD)/final.def $(ECO_BUILD)/final.def
+
+# Own checks of the ECO design: the same scripts on the ECO's folders. The
+# floorplan is release 1.0's, which the ECO keeps.
+ECO_CHECK_ARGS := CHECK_BLOCK=$(ECO_BUILD) CHECK_COLUMN=$(ECO_COLUMN_BUILD) CHECKS=build/checks_eco1 \
+                  CHECK_FLOORPLAN=$(BUILD)/floorplan.def
+
+.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck
+
+eco_floorplan_check:
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
+
+eco_checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
+
+eco_column_feedthrough:
+	env COLUMN_NETLIST=$(ECO_COLUMN_BUILD)/synth.v \
+	    BLOCK_LIBS="$(ECO_BUILD)/$(BLOCK)_SS.lib $(ECO_BUILD)/$(BLOCK)_TT.lib $(ECO_BUILD)/$(BLOCK)_FF.lib" \
+	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+eco_xcheck: eco_sources
+	@mkdir -p $(ECO_BUILD)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_BUILD)/files.f
+	$(MAKE) -C tests/xcheck FILES=$(ECO_BUILD)/files.f
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -6,6 +6,7 @@
 CHECKS         := build/checks
 CHECK_BLOCK    := build/tumut_cmd
 CHECK_COLUMN   := build/tumut_column
+CHECK_FLOORPLAN = $(CHECK_BLOCK)/floorplan.def
 CHECK_KIT      := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS     := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavour,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -53,7 +54,7 @@ clock_tree:
 # ----------------------------------------------------------------------------
 
 cell_report:
-	python3 scripts/cell_report.py --final $(CHECK_BLOCK)/final.def --floorplan $(CHECK_BLOCK)/floorplan.def \
+	python3 scripts/cell_report.py --final $(CHECK_BLOCK)/final.def --floorplan $(CHECK_FLOORPLAN) \
 	    --lef $(CHECK_LEFS)
 
 # ----------------------------------------------------------------------------

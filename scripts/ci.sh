@@ -11,9 +11,11 @@ THREADS=${THREADS:-4}
 BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
-# Sign-off groups run from the sources. The block carries coverage and
-# mutants as well; the column holds the same RTL, so it runs the bench alone.
-SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}
+# Sign-off groups run from the sources. The ECO block, the design under
+# change, carries coverage and mutants as well. Release 1.0's RTL is frozen,
+# so its block and column run the bench alone.
+SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
+ECO_GROUPS=${ECO_GROUPS:-lock,design,bench,coverage,mutants}
 COLUMN_GROUPS=${COLUMN_GROUPS:-lock,design,bench}
 
 passed=0
@@ -44,6 +46,14 @@ if [ -f signoff/tumut_column.toml ]; then
     step "signoff tumut_column" signoff run signoff/tumut_column.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
         --out $SIGNOFF_OUT/tumut_column
 fi
+
+# The ECO's patched copy of the sources, its bench and its synthesis
+step "ECO sources" make eco_sources
+step "signoff ${BLOCK}_eco1" signoff run signoff/${BLOCK}_eco1.toml --only "$ECO_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_eco1
+step "ECO synthesis" make THREADS="$THREADS" eco_synth
+step "signoff ECO early" signoff run signoff/${BLOCK}_eco1.toml --early build/${BLOCK}_eco1/synth.v -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_eco1.early
 
 # ----------------------------------------------------------------------------
 # Layout through placement, in a build folder of its own

@@ -1,0 +1,105 @@
+{
+  "top": "tumut_cmd",
+  "files": [
+    "build/eco1/rtl/tumut_pkg.sv",
+    "build/eco1/rtl/ahb_regs.sv",
+    "build/eco1/rtl/ahb_response.sv",
+    "build/eco1/rtl/cclm_params.sv",
+    "build/eco1/rtl/clock_gate.sv",
+    "build/eco1/rtl/cost_select.sv",
+    "build/eco1/rtl/cost_unit.sv",
+    "build/eco1/rtl/engine_control.sv",
+    "build/eco1/rtl/hadamard4.sv",
+    "build/eco1/rtl/intra_predictor.sv",
+    "build/eco1/rtl/job_input.sv",
+    "build/eco1/rtl/linear_model_lane.sv",
+    "build/eco1/rtl/luma_downsampler.sv",
+    "build/eco1/rtl/mean_divider.sv",
+    "build/eco1/rtl/pipe_delay.sv",
+    "build/eco1/rtl/prediction_lane.sv",
+    "build/eco1/rtl/rank_best3.sv",
+    "build/eco1/rtl/reference_file.sv",
+    "build/eco1/rtl/reset_sync.sv",
+    "build/eco1/rtl/result_output.sv",
+    "build/eco1/rtl/satd_stream.sv",
+    "build/eco1/rtl/slope_divider.sv",
+    "build/eco1/rtl/sram_128x64.sv",
+    "build/eco1/rtl/sram_256x128.sv",
+    "build/eco1/rtl/sram_256x64.sv",
+    "build/eco1/rtl/sync_2ff.sv",
+    "build/eco1/rtl/window_shifter.sv",
+    "build/eco1/rtl/tumut_cmd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tumut_cmd_tb",
+    "files": [
+      "build/eco1/tb/tumut_tb_pkg.sv",
+      "build/eco1/tb/tumut_cmd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=mix",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=workload",
+      "+test=overlap",
+      "+test=rst_compute",
+      "+test=rst_fabric",
+      "+test=config_reset",
+      "+test=regs",
+      "+test=edge",
+      "+test=far_reference"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/block.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tumut_cmd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_job_cycles_16x16",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
