@@ -69,7 +69,6 @@
     "plusargs": [
       "+test=mix",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=workload",
       "+test=overlap",
       "+test=rst_compute",
@@ -77,7 +76,9 @@
       "+test=config_reset",
       "+test=regs",
       "+test=edge",
-      "+test=far_reference"
+      "+test=far_reference",
+      "+test=rst_copy_pulse",
+      "+test=write_fabric_reset"
     ]
   },
   "spec": "doc/plan.rst",

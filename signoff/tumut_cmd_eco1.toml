@@ -19,6 +19,13 @@ sdc  = ["constraints/tumut_cmd.sdc"]
 name = "shift"
 sdc  = ["constraints/tumut_cmd.sdc"]
 
+# The command takes twelve bench runs at most, and the ECO adds two, so the
+# second stall seed runs as an extra bench: it counts for coverage and mutants
+[[extra_bench]]
+top      = "tumut_cmd_tb"
+files    = ["build/eco1/tb/tumut_tb_pkg.sv", "build/eco1/tb/tumut_cmd_tb.sv"]
+plusargs = ["+test=stalls +seed=2"]
+
 # Memories
 [[macro]]
 name  = "fakeram_256x128"
