@@ -329,6 +329,26 @@ eco_column: eco_sources eco_gds eco_final
 ECO_CHECK_ARGS := CHECK_BLOCK=$(ECO_BUILD) CHECK_COLUMN=$(ECO_COLUMN_BUILD) CHECKS=build/checks_eco1 \
                   CHECK_FLOORPLAN=$(BUILD)/floorplan.def
 
+# Each run that the ECO adds must fail on the frozen RTL and pass on the ECO's
+ECO_RUNS := rst_copy_pulse write_fabric_reset
+
+.PHONY: eco_counterexamples
+
+eco_counterexamples: eco_sources
+	@mkdir -p $(ECO_BUILD)/counterexamples
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_BUILD)/files.f
+	@failed=0; for run in $(ECO_RUNS); do for rtl in frozen eco; do \
+	    list=rtl/files.f; [ $$rtl = eco ] && list=$(ECO_BUILD)/files.f; \
+	    log=$(ECO_BUILD)/counterexamples/$${run}_$$rtl.log; \
+	    $(SIMULATE) -f $$list sim/macros/*.sv sim/cells/*.sv $(ECO_SRC)/tb/tumut_tb_pkg.sv $(ECO_SRC)/tb/tumut_cmd_tb.sv \
+	        --top tumut_cmd_tb +test=$$run +period_ns=1.0 > $$log 2>&1; status=$$?; \
+	    verdict=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	    echo "$$run on the $$rtl RTL: exit $$status, $${verdict:-no verdict} ($$log)"; \
+	    if [ $$rtl = frozen ] && { [ $$status -eq 0 ] || [ "$$verdict" != "BENCH FAIL" ]; }; then failed=1; fi; \
+	    if [ $$rtl = eco ] && { [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; }; then failed=1; fi; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS eco_counterexamples"; else echo "FAIL eco_counterexamples"; fi; exit $$failed
+
 .PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck
 
 eco_floorplan_check:

@@ -51,6 +51,7 @@ fi
 step "ECO sources" make eco_sources
 step "signoff ${BLOCK}_eco1" signoff run signoff/${BLOCK}_eco1.toml --only "$ECO_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/${BLOCK}_eco1
+step "ECO counterexamples" make eco_counterexamples
 step "ECO synthesis" make THREADS="$THREADS" eco_synth
 step "signoff ECO early" signoff run signoff/${BLOCK}_eco1.toml --early build/${BLOCK}_eco1/synth.v -j "$THREADS" \
     --out $SIGNOFF_OUT/${BLOCK}_eco1.early

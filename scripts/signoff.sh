@@ -60,6 +60,7 @@ step "feedthrough report" make column_feedthrough
 step "four-state check after reset" make -C tests/xcheck
 
 # Own checks of the ECO design
+step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
 step "ECO floorplan and scan chains" make eco_floorplan_check
 step "ECO clock trees, cells, views, flat timing, scan shift" make eco_checks
 step "ECO feedthrough report" make eco_column_feedthrough
