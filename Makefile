@@ -249,7 +249,7 @@ ECO_BUILD        := build/$(BLOCK)_eco1
 ECO_LOGS         := $(ECO_BUILD)/logs
 ECO_PATCHES      := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO_ENDPOINTS    := u_ahb_regs.u_config_request_sync.first_stage u_ahb_regs.u_config_request_sync.second_stage \
-                    u_ahb_regs.config_ack u_ahb_regs.u_response.error_second ahb_rsp_hreadyout ahb_rsp_hresp
+                    u_ahb_regs.u_response.error_second ahb_rsp_hreadyout ahb_rsp_hresp
 ECO_ORIGINALS    := $(shell find rtl tb tests sim model -type f | sort)
 ECO_ENV          := env BUILD_DIR=$(ECO_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
 ECO_COLUMN_BUILD := build/$(COLUMN)_eco1

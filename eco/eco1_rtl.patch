@@ -8,29 +8,32 @@
      .hsize         (ahb_in_hsize),
      .data_phase    (data_phase),
      .hreadyout     (ahb_rsp_hreadyout),
-@@ -297,7 +298,12 @@
+@@ -297,9 +298,15 @@
  
    assign crossing_active_clk = rst_n_sync & ~fabric_reset_in_clk;
  
--  sync_2ff u_config_request_sync (
-+  // The synchronizer and the acknowledge leave reset high, so the compute
-+  // side takes a copy only after it has seen the request low. A request that
-+  // was in flight when a reset fell is then never taken.
-+  sync_2ff #(
-+    .RESET_VALUE (1'b1)
-+  ) u_config_request_sync (
++  // The request synchronizer stays in reset until the status crossing has
++  // settled, 15 clk cycles after this side leaves reset. A request raised
++  // before a reset is dropped within one hclk cycle of it, so it is never
++  // taken again, while a fresh one is taken even if clk starts late.
++  logic config_request_sync_active;
++
+   sync_2ff u_config_request_sync (
      .clk      (clk),
-     .rst_n    (crossing_active_clk),
+-    .rst_n    (crossing_active_clk),
++    .rst_n    (config_request_sync_active),
      .async_in (config_request),
-@@ -306,7 +312,7 @@
+     .sync_out (config_request_clk)
+   );
+@@ -353,6 +360,8 @@
  
-   always_ff @(posedge clk) begin
-     if (!crossing_active_clk) begin
--      config_ack <= 1'b0;
-+      config_ack <= 1'b1;
-     end else begin
-       config_ack <= config_request_clk;
-     end
+   assign status_settled = (status_settle_count == 4'(STATUS_SETTLE_CYCLES));
+ 
++  assign config_request_sync_active = crossing_active_clk & status_settled;
++
+   assign status_load = crossing_active_clk & status_settled
+                      & ~status_loaded & ~status_request & ~status_ack_clk;
+ 
 --- a/rtl/ahb_response.sv
 +++ b/rtl/ahb_response.sv
 @@ -6,6 +6,7 @@

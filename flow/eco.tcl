@@ -28,10 +28,11 @@ global_route -start_incremental
 # Signals at the cones' inputs
 # ----------------------------------------------------------------------------
 
-# Registers go by their RTL name; synthesis appends a suffix of its own
+# Registers go by their RTL name; synthesis appends a suffix of its own, and
+# the database escapes the brackets of a bus bit
 set registers [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     set dollar [string first {$} $name]
     if {$dollar > 0} {
         dict lappend registers [string range $name 0 [expr {$dollar - 1}]] $inst

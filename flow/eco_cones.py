@@ -136,6 +136,21 @@ def main():
         else:
             sys.exit(f"eco_cones: net {net} has no driver")
 
+    # Buffers and inverters were sized for the loads of the whole netlist; in
+    # a copied cone that drives a few pins they take the smallest legal size
+    loads = {}
+    for master, pins in cells.values():
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "INPUT":
+                loads[net] = loads.get(net, 0) + 1
+    endpoint_nets = {net for *_, net in endpoints}
+    for name, (master, pins) in list(cells.items()):
+        kind = re.match(r"^(BUF|INV)x\d+f?_(ASAP7_75t_\w)$", master)
+        output = pins.get("Y")
+        if kind and output not in endpoint_nets and loads.get(output, 0) <= 4:
+            small = "BUFx2" if kind.group(1) == "BUF" else "INVx1"
+            cells[name] = (f"{small}_{kind.group(2)}", pins)
+
     # Net tokens: boundaries keep their source, inner nets get numbers
     token = {}
     for index, net in enumerate(sorted(boundaries)):

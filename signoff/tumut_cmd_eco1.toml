@@ -73,7 +73,6 @@ except = [
     "_084250_",      # OR2x2
     "_084251_",      # INVx1
     "_084252_",      # NAND2x1
-    "_109131_",      # NOR2x1
     "_109132_",      # NOR2x1
     "_109134_",      # AND2x2
     "rebuffer961",   # INVx1
