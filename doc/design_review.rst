@@ -129,9 +129,10 @@ and is now settled in the specification, the model and the tests.
 3. Findings after the freeze
 ============================
 
-The cases below were found by simulation probes of the frozen RTL and are
-stated in the specification. The RTL was not changed, so R4 is avoided by a
-rule on the reset pulse and R5 stays open until an ECO.
+The cases below were found by simulation probes of the frozen RTL. Release
+1.0 avoided R4 by a rule on the reset pulse and left R5 open. Both are fixed
+in release 1.1 by ECO 1 (specification, section 13), whose RTL change is a
+patch applied to a copy of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +148,13 @@ rule on the reset pulse and R5 stays open until an ECO.
        leaves reset before the ``hclk`` side drops the request and takes the
        old copy again, so ``job_ready`` rises early and a job may run with a
        configuration older than the last write (604 of 84,000 probe trials).
-     - The specification asks each reset to stay asserted across a rising
-       edge of its own clock, which every trial with such an edge met. A
-       design fix would hold the compute side in reset until its request
-       synchronizer reads low, which needs an ECO of the frozen RTL.
-     - reset pulse probe (tests/reset_probe), not a testbench run
+     - Release 1.0 asked each reset to stay asserted across a rising edge
+       of its own clock. Release 1.1: the ``clk`` side's request
+       synchronizer and acknowledge reset high, so a copy is taken only
+       after the request reads low, and the pulse rule is dropped.
+     - testbench run ``test=rst_copy_pulse`` (fails on the frozen RTL,
+       passes on the ECO RTL), reset pulse probe on the ECO RTL (0 of 84,000
+       trials fail), run 15
    * - R5
      - A write whose data phase is under way when ``hresetn`` falls
        completes with OKAY, but its commit is held in reset, so the write is
@@ -160,8 +163,78 @@ rule on the reset pulse and R5 stays open until an ECO.
        the value from before the reset). This breaks the rule that no port
        accepts a transfer while the logic behind it is in reset.
        ``hresetn`` pulses of 0.05 to 2.6 ns otherwise failed in no trial.
-     - Open. The specification states the behaviour. A design fix would
-       answer such a data phase with ERROR, or let the commit finish before
-       the register is reset, and needs an ECO of the frozen RTL.
-     - fabric reset probe (tests/reset_probe, run_fabric.sh), not a
-       testbench run
+     - Open in release 1.0. Release 1.1: a write in that position ends
+       with a two-cycle ERROR, since ``hreadyout`` falls with the fabric
+       reset. Reads keep OKAY with the value from before the reset.
+     - testbench run ``test=write_fabric_reset`` (fails on the frozen RTL,
+       passes on the ECO RTL), fabric reset probe on the ECO RTL (0 of
+       162,500 trials fail; 13,000 data-phase writes end in ERROR), run 15
+
+4. Review of ECO 1
+==================
+
+The patch of ECO 1 was reviewed against the statement of work, the
+specification and the interface alone. R4, R5, each reset alone in
+mid-traffic and the first access after each reset were worked through the
+patch in simulation benches of the review, and a fault was kept only when a
+failing case showed it. The findings below are from that review (E1 to E3)
+and from the work on the ECO's testbench (E4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the first form of the patch, which reset the ``clk`` side's
+       request synchronizer and acknowledge high, ``clk`` stopped across a
+       reset: ``rst_n`` low from 60 to 70 ns with ``clk`` stopped from 57 ns
+       to 100 ns. The ``hclk`` side sent a fresh copy at 90.6 ns, which the
+       ``clk`` side took for a stale one, so ``job_ready`` stayed low 2 us
+       later with ``cfg_pending`` 0. The same held for ``hresetn`` (the
+       defaults never arrived) and at power-on with ``clk`` starting 30 ns
+       after ``rst_n`` rose (11 of 20 random start states). Release 1.0
+       passed all three.
+     - High where ``clk`` may start after a reset ends
+     - The patch holds the request synchronizer in reset until 15 ``clk``
+       cycles after the ``clk`` side leaves reset, and keeps the reset
+       values of release 1.0. All three cases pass at delays of 0 to 100 ns
+       and in 20 random start states.
+     - review bench of stopped clocks, reset pulse probe, testbench run
+       ``test=rst_copy_pulse``, run 15
+   * - E2
+     - ``hresetn`` falls while the request of a copy is in the first stage
+       of the ``clk`` side's synchronizer: the copy is dropped, while the
+       interface said that an in-flight copy completes (226 of 1,224 such
+       copies in a review bench; 228 in release 1.0).
+     - Low
+     - Behaviour of both releases. The interface now gives the condition
+       under which the copy completes; the defaults follow either way.
+     - review bench of copies in flight, testbench run
+       ``test=config_reset``
+   * - E3
+     - A ``JOB_COUNT`` read whose data phase is under way when ``hresetn``
+       falls returns the count from before the reset with OKAY, while the
+       specification also said that ``JOB_COUNT`` reads 0 from the fall.
+     - Low
+     - The specification now says that a read whose address phase is
+       sampled after the reset reads 0 until the first snapshot.
+     - fabric reset probe (read trials), testbench run
+       ``test=write_fabric_reset``
+   * - E4
+     - The ERROR of a write cut by ``hresetn`` follows the reset through
+       the asynchronous clear of its synchronizer, without a clock. A fall
+       just before the rising ``hclk`` edge that ends the data phase can
+       still let the write complete with OKAY and be lost, and
+       ``hreadyout`` can change inside the master's setup window. This was
+       found by reasoning and by a timer session with the clear arcs timed
+       (465 ps at SS, 256 ps at FF from ``hresetn`` to
+       ``ahb_rsp_hreadyout``), not shown in simulation, which has no delay.
+     - Low
+     - The specification and the integration notes put such a fall outside
+       the specification. The sign-off timing does not time the clear arc.
+     - run 15 (timer session), none in simulation

@@ -248,24 +248,32 @@ released in turn, ``STATUS`` of every block must then read 0x3, and every
 4.3 Reset pulses
 ----------------
 
-Each reset must stay asserted across at least one rising edge of its own
-clock. An ``rst_n`` pulse of 0.45 ns or less that spans no ``clk`` edge can
-fall while a configuration copy is in flight. The compute side then takes
-the old copy again, ``job_ready`` rises about 6 ns after the pulse, and a
-job may run with a configuration older than the last write. The reset pulse
-probe (tests/reset_probe) found this in 604 of 84,000 trials, which is review
-finding R4 (Tumut-CMD design review, section 3 Findings after the freeze).
-Every pulse that spanned a ``clk`` edge was handled as specified, down to
-50 ps. A design fix needs an ECO of the frozen RTL, so the rule above stands
-in for it.
+Release 1.1 handles an ``rst_n`` pulse of any width from 50 ps, with or
+without a ``clk`` edge inside it. A configuration copy that was in flight
+when the pulse fell is never taken again, ``job_ready`` rises only once a
+copy loaded after the pulse has arrived, and every later job uses the last
+written configuration. The reset pulse probe (tests/reset_probe) found no
+failure in 84,000 trials on the ECO design (run 15). A write whose data phase
+is under way when ``hresetn`` falls ends with a two-cycle ERROR, so the
+fabric sees that it did not take effect, and a read in that position
+completes with OKAY and the value from before the reset. The fabric reset
+probe found no failure in 162,500 trials, among them 13,000 such writes.
 
-The specification asks the same of ``hresetn``. Short ``hresetn`` pulses of
-0.05 to 2.6 ns, with a configuration copy, a read or a write in flight, were
-handled as specified in all 162,500 trials of the fabric reset probe, so for
-``hresetn`` the rule is a margin. A write whose data phase is under way when
-``hresetn`` falls completes with OKAY but is lost (finding R5, 13,000 of
-those trials). The fabric must not rely on a write made just before it
-resets the block alone.
+The ERROR of such a write follows ``hresetn`` through the asynchronous clear
+of its synchronizer, with no clock. A timer session on the ECO layout, with
+the clear arcs timed, gave 465 ps at SS and 256 ps at FF from ``hresetn`` to
+``ahb_rsp_hreadyout`` (run 15). An ``hresetn`` fall closer than that plus the
+master's setup time to the rising ``hclk`` edge that ends the data phase is
+outside the specification: the write may end either way, and ``hreadyout``
+may change inside the master's setup window. A fabric that must know the
+fate of every write should assert ``hresetn`` away from that edge, or hold
+off writes to the block before it resets the block alone.
+
+Release 1.0 asked each reset to stay asserted across a rising edge of its own
+clock. There, an ``rst_n`` pulse of 0.45 ns or less that spans no ``clk``
+edge could let the old copy be taken again (review finding R4, 604 of 84,000
+probe trials), and a write whose data phase was under way when ``hresetn``
+fell completed with OKAY and was lost (finding R5, 13,000 of 162,500).
 
 In test mode the reset synchronizers hold both domains out of reset, and the
 shift mode holds both reset pins inactive (section 7).
@@ -539,10 +547,11 @@ inside the memory outlines.
 9.2 Resets
 ----------
 
-An ``rst_n`` pulse that spans no ``clk`` edge is outside the specification
-(finding R4). A write whose data phase is under way when ``hresetn`` falls is
-lost although it completes with OKAY (finding R5), and a fix needs an ECO.
-Section 4.3 gives both.
+In release 1.1 an ``hresetn`` fall just before the rising ``hclk`` edge that
+ends a write's data phase is outside the specification (section 4.3). In
+release 1.0 an ``rst_n`` pulse that spans no ``clk`` edge is outside it
+(finding R4), and a write whose data phase is under way when ``hresetn``
+falls is lost although it completes with OKAY (finding R5).
 
 9.3 Surviving mutants
 ---------------------

@@ -155,8 +155,10 @@ Read in its data phase when ``hresetn`` falls               OKAY, with the value
 Transfer in the first cycles after ``hresetn`` rises        ERROR when its address phase is sampled at or before the second
                                                             rising ``hclk`` edge after the rise, normal from the third
 Transfer while ``rst_n`` is low                             normal; ``STATUS.compute_reset`` reads 1
-``hresetn`` while a configuration copy is in flight         the copy completes with the value that was being sent; the
-                                                            defaults follow after the reset ends
+``hresetn`` while a configuration copy is in flight         the copy completes with the value that was being sent if its
+                                                            request has passed both ``clk`` synchronizer stages when the
+                                                            reset reaches ``clk``, and is dropped otherwise; the defaults
+                                                            follow after the reset ends
 Job beat while ``rst_n`` is low                             not accepted: ``job_ready`` and ``res_valid`` fall with ``rst_n``,
                                                             through the asynchronous assertion of its synchronizer
 Job beat in the first cycle after ``rst_n`` rises           not accepted; ``job_ready`` rises once the configuration copy

@@ -526,13 +526,15 @@ again from the registers, and ``job_ready`` rises once the copy has arrived.
 The input then accepts and drops beats until a header arrives (section 2.6),
 so a source that kept sending during the reset is picked up at its next job.
 
-The ``clk`` side of the configuration crossing leaves reset with its request
-synchronizer and its acknowledge high, so it takes a copy only after it has
-read the request low (release 1.1). A request that was in flight when a reset
-fell is dropped by the ``hclk`` side, which is then in reset too, and is never
-taken. ``job_ready`` therefore rises only once a copy loaded after the reset
-has arrived, and every job accepted after the reset uses the last written
-configuration. This holds for an ``rst_n`` pulse of any width from 50 ps, with
+The request synchronizer on the ``clk`` side of the configuration crossing
+stays in reset until 15 ``clk`` cycles after that side leaves reset, when the
+status crossing's hold-off ends (release 1.1). A request that was in flight
+when a reset fell is dropped by the ``hclk`` side at its first edge after the
+fall, long before then, so it is never taken again. A fresh request is taken
+whenever the hold-off ends, also where ``clk`` starts only after the reset has
+ended. ``job_ready`` therefore rises only once a copy loaded after the reset
+has arrived, 25.0 ns after the reset ends at the latest, as in release 1.0,
+and every job accepted after the reset uses the last written configuration. This holds for an ``rst_n`` pulse of any width from 50 ps, with
 or without a ``clk`` edge inside it, so the pulse rule of release 1.0 (each
 reset asserted across a rising edge of its own clock) is not needed in release
 1.1. A pulse shorter than the minimum pulse width of the synchronizers' reset
@@ -554,9 +556,10 @@ high, and the next cycle has ``hreadyout`` high and ``hresp`` high. The write
 does not take effect, since its commit is held in reset. A read completes with
 OKAY and no wait state, and returns the value from before the reset. A read
 has no effect to lose, and that value was the register's content when its
-address phase was sampled. ``JOB_COUNT`` reads 0 from the fall until its first
-snapshot after the reset, 23.0 to 26.4 ns after the rise in the probe, and
-then the counts of the ``clk`` domain, which ``hresetn`` does not reset.
+address phase was sampled. A read of ``JOB_COUNT`` whose address phase is sampled
+after the reset reads 0 until the first snapshot after the reset, 23.0 to
+26.4 ns after the rise in the probe, and then the counts of the ``clk``
+domain, which ``hresetn`` does not reset.
 
 The ERROR answer of a write follows the reset without a clock, through the
 fabric reset synchronizer's asynchronous clear. An ``hresetn`` fall closer to
@@ -599,9 +602,8 @@ register with no reset and a four-phase request and acknowledge:
 The holding register changes only between transfers, and a load that has
 started always reads stable data, even when ``hresetn`` falls while the
 request is in flight. The request is dropped while either domain is in reset,
-and the acknowledge is held high, so that the ``clk`` side waits for the
-request to read low before it takes the next copy (release 1.1; release 1.0
-dropped the acknowledge too). The ``hclk`` side marks the configuration for
+and the acknowledge likewise. The ``clk`` side's request synchronizer leaves
+reset 15 ``clk`` cycles after the rest of that side (release 1.1). The ``hclk`` side marks the configuration for
 sending after every write to a configuration register and after either
 reset ends.
 ``STATUS.cfg_pending`` is high from a write until the copy of that write has
@@ -794,25 +796,27 @@ clock trees stay as they are, and release 1.0's RTL, constraints and stage
 scripts still build release 1.0. The plan is below.
 
 1. RTL change (``eco/eco1_rtl.patch``). In ``ahb_regs``, the request
-   synchronizer of the configuration crossing's ``clk`` side resets to 1
-   instead of 0, and so does the acknowledge ``config_ack``. The ``clk`` side
-   then takes a copy only after it has read the request low (section 9.2). In
-   ``ahb_response``, ``error_first`` also rises when the fabric reset is
-   asserted in the data phase of a write, which gives that write the
-   two-cycle ERROR response.
-2. Registers and cells. The change touches the next-state logic of four
-   registers (``u_config_request_sync.first_stage``, ``second_stage``,
-   ``config_ack`` and ``u_response.error_second``) and the logic of the two
-   outputs ``ahb_rsp_hreadyout`` and ``ahb_rsp_hresp``. Every other register
-   and output keeps its logic, which the equivalence checks prove against the
+   synchronizer of the configuration crossing's ``clk`` side is held in
+   reset until the status crossing's hold-off has ended, 15 ``clk`` cycles
+   after that side leaves reset (section 9.2). In ``ahb_response``,
+   ``error_first`` also rises when the fabric reset is asserted in the data
+   phase of a write, which gives that write the two-cycle ERROR response.
+2. Registers and cells. The change touches the next-state logic of three
+   registers (``u_config_request_sync.first_stage`` and ``second_stage``,
+   whose synchronous reset now also reads ``status_settle_count``, and
+   ``u_response.error_second``) and the logic of the two outputs
+   ``ahb_rsp_hreadyout`` and ``ahb_rsp_hresp``. Every other register and
+   output keeps its logic, which the equivalence checks prove against the
    resynthesized netlist. No register is added, so no scan chain changes and
    the chain lengths stay as in release 1.0.
 3. Cells and nets. A first synthesis of the patched RTL with release 1.0's
-   settings gives fan-in cones of 15 cells for these six endpoints, traced
+   settings gives fan-in cones of 17 cells for these five endpoints, traced
    back to registers and the ``test_mode`` input (``flow/eco_cones.py``).
-   They replace 7 cells of the old cones, which are removed once nothing
-   reads them. About 11 nets are routed again: the cones' own nets, the
-   endpoints' inputs and the register outputs that gain a load.
+   Buffers and inverters of the cones, sized in synthesis for their loads
+   in the whole netlist, take the smallest size where they drive four pins
+   or fewer. The cones replace 6 cells of the old ones, which are removed
+   once nothing reads them. About 30 nets are routed again: the cones' own
+   nets, the endpoints' inputs and the register outputs that gain a load.
 4. Layout (``flow/eco.tcl``). The new cells start at the mean of the pins
    they connect to. Fill within 5 um of them is taken out, every other cell is
    locked, and the detailed placer legalizes the new cells alone. Fill that no
@@ -822,7 +826,17 @@ scripts still build release 1.0. The plan is below.
    Release 1.0's finish, GDS and view scripts then run on the ECO's own build
    folder.
 5. Targets. No cell of release 1.0 moves (``cells_moved`` 0). At most 30
-   cells are added, twice the cones' 15, and at most 100 nets are rerouted, a
-   margin for the router's moves of neighbouring wires. These bounds stand as
-   goals in the ECO's sign-off configurations, and every limit of release 1.0
-   holds.
+   cells are added, a margin of 13 over the cones' 17, and at most 100 nets
+   are rerouted, a margin for the router's moves of neighbouring wires.
+   These bounds stand as goals in the ECO's sign-off configurations, and
+   every limit of release 1.0 holds.
+
+An earlier form of the patch reset the request synchronizer and the
+acknowledge high. It fixed R4, but a review of the patch showed that it lost
+the copy where ``clk`` starts after a reset ends (section 3 of the design
+review, finding E1), so it was replaced before the layout was signed off.
+
+The layout of the ECO (run 15) added the 17 cells and removed the 6, moved no
+cell, and rerouted the nets that the frozen check counts (run 15). The column
+places the same four blocks as in release 1.0, so its own goals are no cell
+moved or added and no net rerouted.
