@@ -349,7 +349,12 @@ eco_counterexamples: eco_sources
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "PASS eco_counterexamples"; else echo "FAIL eco_counterexamples"; fi; exit $$failed
 
-.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck
+.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path
+
+# hresetn to the response pins through the clear arcs, which the sign-off
+# timing leaves untimed; release 1.0 has no such path
+eco_reset_path:
+	$(ECO_ENV) $(LAYOUT) scripts/reset_response_path.tcl | grep -E '^(PASS|FAIL)'
 
 eco_floorplan_check:
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def

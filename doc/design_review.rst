@@ -232,7 +232,7 @@ and from the work on the ECO's testbench (E4).
        still let the write complete with OKAY and be lost, and
        ``hreadyout`` can change inside the master's setup window. This was
        found by reasoning and by a timer session with the clear arcs timed
-       (465 ps at SS, 256 ps at FF from ``hresetn`` to
+       (473.6 ps at SS, 259.7 ps at FF from ``hresetn`` to
        ``ahb_rsp_hreadyout``), not shown in simulation, which has no delay.
      - Low
      - The specification and the integration notes put such a fall outside

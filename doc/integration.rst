@@ -261,8 +261,9 @@ probe found no failure in 162,500 trials, among them 13,000 such writes.
 
 The ERROR of such a write follows ``hresetn`` through the asynchronous clear
 of its synchronizer, with no clock. A timer session on the ECO layout, with
-the clear arcs timed, gave 465 ps at SS and 256 ps at FF from ``hresetn`` to
-``ahb_rsp_hreadyout`` (run 15). An ``hresetn`` fall closer than that plus the
+the clear arcs timed (``make eco_reset_path``), gave 473.6 ps at SS and
+259.7 ps at FF from ``hresetn`` to ``ahb_rsp_hreadyout``, and 551.7 ps and
+294.1 ps to ``ahb_rsp_hresp`` (run 15). An ``hresetn`` fall closer than that plus the
 master's setup time to the rising ``hclk`` edge that ends the data phase is
 outside the specification: the write may end either way, and ``hreadyout``
 may change inside the master's setup window. A fabric that must know the

@@ -65,6 +65,7 @@ step "ECO floorplan and scan chains" make eco_floorplan_check
 step "ECO clock trees, cells, views, flat timing, scan shift" make eco_checks
 step "ECO feedthrough report" make eco_column_feedthrough
 step "ECO four-state check after reset" make eco_xcheck
+step "ECO reset to response path" make eco_reset_path
 
 echo "=== summary"
 printf '%s\n' "${results[@]}"
