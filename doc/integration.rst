@@ -574,3 +574,33 @@ seeds, 313 of the block's windows (90.7%, run 14) and 745 of the column's
 (55.8%, run 12) have been judged, with no marker on the block and none on
 the column outside a memory outline. The rest of each die, mostly over the
 memories, has not been judged.
+
+10. Release 1.1
+===============
+
+Release 1.1 is release 1.0's layout with ECO 1 (specification, section 13),
+which fixes the reset hazards of section 4.3. ``make handoff`` builds its
+views and ``make handoff_1.0`` those of release 1.0, into build/handoff and
+build/handoff_1.0, with the same file names and manifest. What changed in
+the views is listed below.
+
+=============================  ==============================================================
+File                           Release 1.1 against release 1.0
+=============================  ==============================================================
+tumut_cmd.lef                  unchanged, byte for byte: pins, outline and obstructions
+tumut_cmd.gds                  17 cells added and 6 removed near the west edge, with their
+                               wires and fill; pins, memories, supply straps and clock
+                               trees unchanged
+tumut_cmd.v, tumut_cmd.spef    the same edits
+tumut_cmd_SS/TT/FF.lib         new timing of the response pins and of every arc; port slacks
+                               within 10 ps of the extracted ECO block (own view check)
+tumut_cmd_*_arrival.tcl        mean register arrival within 0.01 ps of release 1.0's
+tumut_cmd_func/shift.sdc       unchanged constraints, written from the ECO block
+tumut_column.gds, .v           the same column with the ECO block's GDS; the column's own
+                               layout is release 1.0's, byte for byte
+=============================  ==============================================================
+
+The pins, the outline, the supply straps and the column's layout did not
+change, so a chip placed with release 1.0 takes release 1.1 without a change
+of its floorplan or routing to the block. The reset outcomes that changed are
+tabled in the specification, section 9.2.

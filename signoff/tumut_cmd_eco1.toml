@@ -58,6 +58,14 @@ scheme = "synchroniser"
 from   = ["u_ahb_regs.config_request", "u_ahb_regs.config_ack", "u_ahb_regs.status_request", "u_ahb_regs.status_ack"]
 reason = "four-phase request and acknowledge of the configuration and status crossings"
 
+# The clk side holds the request synchronizer in reset until the status
+# crossing's hold-off count ends, so that count gates both stages
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ahb_regs.config_request"]
+gated_by = ["u_ahb_regs.status_settle_count"]
+reason   = "the request synchronizer stays in reset for 15 clk cycles after its side leaves reset, so that a request raised before a reset is never taken"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_regs.config_hold", "u_ahb_regs.status_hold"]
