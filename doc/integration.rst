@@ -16,7 +16,9 @@ west and the rate-distortion stage to the east. Jobs enter at the west edge,
 results leave at the east edge, and the AHB-Lite request passes through every
 block from south to north. The block is signed off (run 08, reproduced in
 runs 09, 11 and 13, the release 1.0 run). The column is not, and its two
-open items are given in section 9.1.
+open items are given in section 9.1. Release 1.1 is the same layout with a
+functional ECO that fixes two reset hazards (section 10), and keeps the
+pins, outline and column of release 1.0.
 
 1. Placement
 ============
