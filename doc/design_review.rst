@@ -204,8 +204,10 @@ and from the work on the ECO's testbench (E4).
        cycles after the ``clk`` side leaves reset, and keeps the reset
        values of release 1.0. All three cases pass at delays of 0 to 100 ns
        and in 20 random start states.
-     - review bench of stopped clocks, reset pulse probe, testbench run
-       ``test=rst_copy_pulse``, run 15
+     - stopped-clock probe (tests/reset_probe, run_late_clock.sh, in the
+       ECO's testbench patch; 38 of 38 cases pass, 20 failed on the first
+       form), reset pulse probe, testbench run ``test=rst_copy_pulse``,
+       run 15
    * - E2
      - ``hresetn`` falls while the request of a copy is in the first stage
        of the ``clk`` side's synchronizer: the copy is dropped, while the
@@ -214,8 +216,7 @@ and from the work on the ECO's testbench (E4).
      - Low
      - Behaviour of both releases. The interface now gives the condition
        under which the copy completes; the defaults follow either way.
-     - review bench of copies in flight, testbench run
-       ``test=config_reset``
+     - a bench of the review, outside the repository; no testbench run
    * - E3
      - A ``JOB_COUNT`` read whose data phase is under way when ``hresetn``
        falls returns the count from before the reset with OKAY, while the
@@ -223,8 +224,7 @@ and from the work on the ECO's testbench (E4).
      - Low
      - The specification now says that a read whose address phase is
        sampled after the reset reads 0 until the first snapshot.
-     - fabric reset probe (read trials), testbench run
-       ``test=write_fabric_reset``
+     - fabric reset probe (its ``JOB_COUNT`` reads after the rise)
    * - E4
      - The ERROR of a write cut by ``hresetn`` follows the reset through
        the asynchronous clear of its synchronizer, without a clock. A fall

@@ -597,7 +597,9 @@ tumut_cmd.v, tumut_cmd.spef    the same edits
 tumut_cmd_SS/TT/FF.lib         new timing of the response pins and of every arc; port slacks
                                within 10 ps of the extracted ECO block (own view check)
 tumut_cmd_*_arrival.tcl        mean register arrival within 0.01 ps of release 1.0's
-tumut_cmd_func/shift.sdc       unchanged constraints, written from the ECO block
+tumut_cmd_func/shift.sdc       the same constraints, written from the ECO block: the port
+                               budgets' reference register and the feedthrough bound follow
+                               the mean ``hclk`` arrival, which moved by 0.007 ps
 tumut_column.gds, .v           the same column with the ECO block's GDS; the column's own
                                layout is release 1.0's, byte for byte
 =============================  ==============================================================
