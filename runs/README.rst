@@ -33,6 +33,9 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 13      release 1.0, block PASS    +25.4       0          +11.6   0         0      69,030    32,517     13
 13c     release 1.0, column        +145.5      0          +21.4   0         n/a    0         130,069    13
 14      block PASS, DRC seeds      +25.4       0          +11.6   0         0      69,030    32,517     14
+15      ECO layout, second form    +25.3       0          +12.1   0         0      69,271    32,517     15
+16      release 1.1, ECO PASS      +25.4       0          +11.4   0         0      69,271    32,517     16
+16c     release 1.1, ECO column    +95.0       0          +21.4   0         n/a    0         130,069    16
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -50,6 +53,11 @@ had been judged; the column's electrical and drc checks, run again alone,
 gave the counts of their 'tool:' rows unchanged. runs/14_screened.squares
 lists the windows that each screened seed draws; scripts/drc_screen.sh
 generated it.
+Run 15 is the ECO of release 1.1 on release 1.0's routed block; its slacks
+are the flow's own after the finishing stage, and its cell count that of
+the patched RTL's synthesis. Run 16 signed off all four levels from a clean
+checkout; release 1.0's block and column repeated their recorded figures,
+and runs/signoff.csv gained the ECO levels' rows.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with

@@ -13,6 +13,20 @@ tumut_cmd,setup_slack_ns,0.025447
 tumut_cmd,synth_cells,69030
 tumut_cmd,timed_endpoints,64542
 tumut_cmd,wire_length_um,571187
+tumut_cmd_eco1,bench_job_cycles_16x16,707
+tumut_cmd_eco1,cell_area_um2,13603.7
+tumut_cmd_eco1,core_area_um2,32118.2
+tumut_cmd_eco1,die_area_um2,32517.4
+tumut_cmd_eco1,excepted_endpoints,678
+tumut_cmd_eco1,exceptions,13
+tumut_cmd_eco1,hold_slack_ns,0.011414
+tumut_cmd_eco1,max_delays_ns,5.88263
+tumut_cmd_eco1,period_ns,1
+tumut_cmd_eco1,power_mw,65.6908
+tumut_cmd_eco1,setup_slack_ns,0.025427
+tumut_cmd_eco1,synth_cells,69271
+tumut_cmd_eco1,timed_endpoints,64542
+tumut_cmd_eco1,wire_length_um,571431
 tumut_column,bench_job_cycles_16x16,707
 tumut_column,cell_area_um2,0
 tumut_column,core_area_um2,130069
@@ -27,3 +41,17 @@ tumut_column,setup_slack_ns,0.145509
 tumut_column,synth_cells,0
 tumut_column,timed_endpoints,2678
 tumut_column,wire_length_um,183.396
+tumut_column_eco1,bench_job_cycles_16x16,707
+tumut_column_eco1,cell_area_um2,0
+tumut_column_eco1,core_area_um2,130069
+tumut_column_eco1,die_area_um2,130069
+tumut_column_eco1,excepted_endpoints,126
+tumut_column_eco1,exceptions,9
+tumut_column_eco1,hold_slack_ns,0.021398
+tumut_column_eco1,max_delays_ns,3.38243
+tumut_column_eco1,period_ns,1
+tumut_column_eco1,power_mw,262.763
+tumut_column_eco1,setup_slack_ns,0.094987
+tumut_column_eco1,synth_cells,0
+tumut_column_eco1,timed_endpoints,2678
+tumut_column_eco1,wire_length_um,183.396
