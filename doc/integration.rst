@@ -567,6 +567,12 @@ the testbench document (Tumut-CMD testbench, section 6 Known misses). The
 block catches 93% of all mutants and 90% of the control draw, and the column
 93% and 85% (run 11).
 
+The ECO block's run leaves survivor 13 as well (a constant bit inverted in
+``window_shifter``), which only ``test=stalls +seed=2`` catches. The ECO
+configuration runs that as an extra bench, because the command takes twelve
+bench runs at most, and an extra bench does not count at a release, so the
+ECO block catches 90% of all mutants and 90% of the control draw (run 16).
+
 9.4 DRC coverage
 ----------------
 

@@ -836,7 +836,7 @@ acknowledge high. It fixed R4, but a review of the patch showed that it lost
 the copy where ``clk`` starts after a reset ends (section 3 of the design
 review, finding E1), so it was replaced before the layout was signed off.
 
-The layout of the ECO (run 15) added the 17 cells and removed the 6, moved no
-cell, and rerouted the nets that the frozen check counts (run 15). The column
+The layout of the ECO (run 15) added the 17 cells and removed the 6, and the
+frozen check found no cell moved and 40 nets rerouted (run 16). The column
 places the same four blocks as in release 1.0, so its own goals are no cell
 moved or added and no net rerouted.
