@@ -256,7 +256,7 @@ ECO_COLUMN_BUILD := build/$(COLUMN)_eco1
 ECO_COLUMN_LOGS  := $(ECO_COLUMN_BUILD)/logs
 ECO_BLOCK_LEF    := $(ECO_BUILD)/$(BLOCK).lef
 
-.PHONY: eco_sources eco_synth eco eco_final eco_gds eco_views eco_column eco_handoff
+.PHONY: eco_sources eco_synth eco eco_final eco_gds eco_views eco_column eco_column_start eco_handoff
 
 eco_sources:
 	$(STAGE) $(ECO_SRC)/stamp --in $(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_sources.sh \
@@ -323,6 +323,19 @@ eco_column: eco_sources eco_gds eco_final
 	    -rd block_gds=$(ECO_BUILD)/final.gds -rd block=$(BLOCK)
 	python3 scripts/bump_sources.py $(ECO_COLUMN_BUILD)/final.def --check signoff/$(COLUMN)_eco1.toml
 	python3 scripts/check_column_pins.py $(ECO_COLUMN_BUILD)/final.def $(ECO_BUILD)/final.def
+
+# Release 1.0's column layout as the start of the ECO column's frozen check, in
+# the database schema that the sign-off command reads (the open OpenROAD that
+# the command runs; the router writes a newer schema)
+OPENROAD ?= openroad
+
+eco_column_start: column
+	@mkdir -p $(ECO_COLUMN_LOGS)
+	$(STAGE) $(ECO_COLUMN_BUILD)/stamps/frozen_start --in $(COLUMN_BUILD)/final.def $(BLOCK_LEF) flow/frozen_start.tcl \
+	    --out $(ECO_COLUMN_BUILD)/frozen_start.odb -- \
+	    sh -c 'env TECH_LEF=$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(BLOCK_LEF) START_DEF=$(COLUMN_BUILD)/final.def \
+	        START_ODB=$(ECO_COLUMN_BUILD)/frozen_start.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/frozen_start.tcl \
+	        > $(ECO_COLUMN_LOGS)/frozen_start.log 2>&1 || (tail -40 $(ECO_COLUMN_LOGS)/frozen_start.log; exit 1)'
 
 # Own checks of the ECO design: the same scripts on the ECO's folders. The
 # floorplan is release 1.0's, which the ECO keeps.

@@ -47,7 +47,7 @@ mkdir -p build/signoff
 step "block layout, GDS and views" make final gds views THREADS="$threads"
 step "column netlist, layout and GDS" make column THREADS="$threads"
 step "ECO block layout, GDS and views" make eco_gds eco_views THREADS="$threads"
-step "ECO column netlist, layout and GDS" make eco_column THREADS="$threads"
+step "ECO column netlist, layout, GDS and frozen start" make eco_column eco_column_start THREADS="$threads"
 
 # Sign-off command, blocks first, since each column reads its block's report.
 # SIGNOFF_ARGS passes --record when the runs are to become the record.

@@ -170,9 +170,12 @@ sources.VSS = [
     ["M9", 210.540, 535.120], ["M9", 218.540, 535.120],
 ]
 
-# The column of ECO blocks keeps release 1.0's column as it stands
+# The column of ECO blocks keeps release 1.0's column as it stands. The start
+# is release 1.0's column DEF written as a database (make eco_column_start):
+# the command refuses a start DEF equal to the final DEF, and the router's own
+# database has a newer schema than the command reads.
 [frozen]
-start  = "build/tumut_column/final.def"
+start  = "build/tumut_column_eco1/frozen_start.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO inside the blocks; the column places the same four blocks"
 
