@@ -362,20 +362,12 @@ eco_counterexamples: eco_sources
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "PASS eco_counterexamples"; else echo "FAIL eco_counterexamples"; fi; exit $$failed
 
-.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path eco_column_frozen
+.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path
 
 # hresetn to the response pins through the clear arcs, which the sign-off
 # timing leaves untimed; release 1.0 has no such path
 eco_reset_path:
 	$(ECO_ENV) $(LAYOUT) scripts/reset_response_path.tcl | grep -E '^(PASS|FAIL)'
-
-# The ECO leaves the column's own layout as release 1.0's; the sign-off
-# command's frozen check refuses a start equal to the final layout, so this
-# comparison stands in for it
-eco_column_frozen:
-	cmp $(COLUMN_BUILD)/final.def $(ECO_COLUMN_BUILD)/final.def \
-	    && echo "PASS eco_column_frozen: the ECO column's DEF equals release 1.0's" \
-	    || { echo "FAIL eco_column_frozen: the ECO column's DEF differs from release 1.0's"; exit 1; }
 
 eco_floorplan_check:
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def

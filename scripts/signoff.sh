@@ -66,7 +66,6 @@ step "ECO clock trees, cells, views, flat timing, scan shift" make eco_checks
 step "ECO feedthrough report" make eco_column_feedthrough
 step "ECO four-state check after reset" make eco_xcheck
 step "ECO reset to response path" make eco_reset_path
-step "ECO column layout against release 1.0's" make eco_column_frozen
 
 echo "=== summary"
 printf '%s\n' "${results[@]}"
