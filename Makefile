@@ -362,12 +362,23 @@ eco_counterexamples: eco_sources
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "PASS eco_counterexamples"; else echo "FAIL eco_counterexamples"; fi; exit $$failed
 
-.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path
+.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path eco_output_arrival
 
 # hresetn to the response pins through the clear arcs, which the sign-off
 # timing leaves untimed; release 1.0 has no such path
 eco_reset_path:
 	$(ECO_ENV) $(LAYOUT) scripts/reset_response_path.tcl | grep -E '^(PASS|FAIL)'
+
+# What the ECO moved at the block's outputs: the worst path to each named
+# output on each edge, release 1.0's block against the ECO's (report only)
+OUTPUT_PORTS ?= job_ready
+eco_output_arrival:
+	@mkdir -p build/checks_eco1
+	for build in $(BUILD) $(ECO_BUILD); do \
+	    env BUILD_DIR=$$build OUTPUT_PORTS="$(OUTPUT_PORTS)" $(LAYOUT) scripts/output_arrival.tcl \
+	        > build/checks_eco1/output_arrival_$$(basename $$build).log 2>&1 || exit 1; \
+	    grep '^output_arrival' build/checks_eco1/output_arrival_$$(basename $$build).log; \
+	done
 
 eco_floorplan_check:
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
