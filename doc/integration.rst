@@ -567,11 +567,15 @@ the testbench document (Tumut-CMD testbench, section 6 Known misses). The
 block catches 93% of all mutants and 90% of the control draw, and the column
 93% and 85% (run 11).
 
-The ECO block's run leaves survivor 13 as well (a constant bit inverted in
-``window_shifter``), which only ``test=stalls +seed=2`` catches. The ECO
-configuration runs that as an extra bench, because the command takes twelve
-bench runs at most, and an extra bench does not count at a release, so the
-ECO block catches 90% of all mutants and 90% of the control draw (run 16).
+The ECO block's run leaves survivor 13 as well: a constant bit inverted in
+``window_shifter`` where an entry past the end of the main reference line
+reads as zero. Release 1.0's run proved the same change equivalent (its
+mutant 12) on the same predictor RTL, which the ECO does not change; in the
+ECO block's run the command's proof of it stopped at its time limit, so it
+counts as a survivor. It has not been proved equivalent on the ECO RTL, and
+no testbench run of either release catches it, the extra stall run included.
+The ECO block catches 90% of all mutants and 90% of the control draw (run
+16).
 
 9.4 DRC coverage
 ----------------
@@ -609,6 +613,16 @@ tumut_cmd_func/shift.sdc       the same constraints, written from the ECO block:
 tumut_column.gds, .v           the same column with the ECO block's GDS; the column's own
                                layout is release 1.0's, byte for byte
 =============================  ==============================================================
+
+One output's timing moved with the ECO. A cell of the ECO's cones, placed
+about 20 um west of the compute reset synchronizer, loads that
+synchronizer's output, which also gates ``job_ready``. The views' arcs from
+``clk`` to ``job_ready`` through it grow by 46 to 49 ps at SS. The block's
+own timing of that output (``make eco_output_arrival``) meets its budget by
+101.3 ps where release 1.0 met it by 164.8 ps, and the column's worst setup path, at that
+output, meets by 95.0 ps where release 1.0's met by 145.5 ps (run 17,
+section 3). A buffer beside the synchronizer would take the load off it at
+the next layout change.
 
 The pins, the outline, the supply straps and the column's layout did not
 change, so a chip placed with release 1.0 takes release 1.1 without a change

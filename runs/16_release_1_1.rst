@@ -198,3 +198,19 @@ The summary of ``make signoff``:
   falling to rising, which was not traced.
 - The release run of release 1.0's levels was not repeated; their recorded
   whole runs above gave their recorded verdicts and figures.
+
+6. Corrections after the run
+============================
+
+Two statements above were found wrong after this run; run 17 gives the
+evidence. They are left as written, and corrected here.
+
+- Survivor 13 of the ECO's mutants is not caught by ``test=stalls
+  +seed=2``: the command's last run of that mutant was that very run, and it
+  passed. The mutant is the change that release 1.0's run proved equivalent
+  as its mutant 12; in this run the proof of it stopped at its time limit.
+- The timing views of the two releases do not agree on ``job_ready``: the
+  ECO block's view gives the arcs from ``clk`` to ``job_ready`` 46 to 49 ps
+  more than release 1.0's, because a cell of the ECO's cones loads the
+  compute reset synchronizer's output (run 17, section 3). The comparison
+  above read another arc of the same pin.
