@@ -362,7 +362,7 @@ eco_counterexamples: eco_sources
 	done; done; \
 	if [ $$failed -eq 0 ]; then echo "PASS eco_counterexamples"; else echo "FAIL eco_counterexamples"; fi; exit $$failed
 
-.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path eco_output_arrival
+.PHONY: eco_floorplan_check eco_checks eco_column_feedthrough eco_xcheck eco_reset_path eco_output_arrival eco_drc_squares
 
 # hresetn to the response pins through the clear arcs, which the sign-off
 # timing leaves untimed; release 1.0 has no such path
@@ -379,6 +379,17 @@ eco_output_arrival:
 	        > build/checks_eco1/output_arrival_$$(basename $$build).log 2>&1 || exit 1; \
 	    grep '^output_arrival' build/checks_eco1/output_arrival_$$(basename $$build).log; \
 	done
+
+# The DRC grid squares that the ECO changed (cells, fill and rerouted wiring
+# against release 1.0's block), and whether the ECO block's sign-off run and
+# seeds judged every one; fails on a square that none judged
+eco_drc_squares:
+	@mkdir -p build/checks_eco1
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(ECO_BUILD)/final.def build/signoff/$(BLOCK)_eco1 \
+	    $$(ls -dv build/drc/$(BLOCK)_eco1_seed* | grep -v '\.log$$') --lef $(MEMORY_LEFS) > build/checks_eco1/drc_coverage.txt
+	cat build/checks_eco1/drc_coverage.txt
+	$${PYTHON_EXE:-python3} scripts/eco_squares.py $(BUILD)/final.def $(ECO_BUILD)/final.def --lef $(CELL_LEFS) \
+	    --coverage build/checks_eco1/drc_coverage.txt
 
 eco_floorplan_check:
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
