@@ -132,7 +132,10 @@
       "+test=workload",
       "+test=resets",
       "+test=far_reference",
-      "+test=reset_pulses"
+      "+test=reset_pulses",
+      "+test=errors",
+      "+test=ready_holdoff",
+      "+test=ready_holdoff +period_ns=2.0"
     ]
   },
   "spec": "doc/plan.rst",

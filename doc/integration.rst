@@ -234,7 +234,9 @@ After ``rst_n`` rises, the job source waits for ``job_ready``. The copy needs
 two ``hclk`` edges in the synchronizer of ``rst_n``, one ``hclk`` cycle for
 the request and two ``clk`` edges on the way back, so ``job_ready`` stays low
 at least up to the third ``hclk`` edge after the rise. The column testbench
-checks this bound. The first beat that the block keeps is a header, so every
+checks this bound. In release 1.1 it also stays low after each of the first
+20 rising ``clk`` edges after the rise (specification, section 9.2), which
+the column testbench checks at ``clk`` periods of 1.0 and 2.0 ns. The first beat that the block keeps is a header, so every
 job must be sent whole from its header.
 
 After ``hresetn`` rises, a transfer whose address phase is sampled at or

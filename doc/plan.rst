@@ -534,8 +534,14 @@ fall, long before then, so it is never taken again. A fresh request is taken
 whenever the hold-off ends, also where ``clk`` starts only after the reset has
 ended. ``job_ready`` therefore rises only once a copy loaded after the reset
 has arrived, 25.0 ns after the reset ends at the latest, as in release 1.0,
-and every job accepted after the reset uses the last written configuration. This holds for an ``rst_n`` pulse of any width from 50 ps, with
-or without a ``clk`` edge inside it, so the pulse rule of release 1.0 (each
+and every job accepted after the reset uses the last written configuration.
+It is low after each of the first 20 rising ``clk`` edges after ``rst_n``
+rises: two edges of the reset synchronizer, 15 cycles of hold-off, two edges
+of the request synchronizer, one edge that takes the copy and one that sets
+``job_ready``'s register. At 1.0 GHz the fabric side's request comes later,
+and ``job_ready`` first rose after the 22nd to 24th edge in the column
+testbench's ``ready_holdoff`` run. All this holds for an ``rst_n`` pulse of
+any width from 50 ps, with or without a ``clk`` edge inside it, so the pulse rule of release 1.0 (each
 reset asserted across a rising edge of its own clock) is not needed in release
 1.1. A pulse shorter than the minimum pulse width of the synchronizers' reset
 pins in the library (16 to 33 ps) is outside the specification, because it
