@@ -36,6 +36,8 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 15      ECO layout, second form    +25.3       0          +12.1   0         0      69,271    32,517     15
 16      release 1.1, ECO PASS      +25.4       0          +11.4   0         0      69,271    32,517     16
 16c     release 1.1, ECO column    +95.0       0          +21.4   0         n/a    0         130,069    16
+17      ECO PASS, DRC seeds        +25.4       0          +11.4   0         0      69,271    32,517     17
+17c     ECO column, OPEN (tool)    +95.0       0          +21.4   0         n/a    0         130,069    17
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -57,7 +59,10 @@ Run 15 is the ECO of release 1.1 on release 1.0's routed block; its slacks
 are the flow's own after the finishing stage, and its cell count that of
 the patched RTL's synthesis. Run 16 signed off all four levels from a clean
 checkout; release 1.0's block and column repeated their recorded figures,
-and runs/signoff.csv gained the ECO levels' rows.
+and runs/signoff.csv gained the ECO levels' rows. Run 17 rebuilt every
+layout on a new machine and signed off the ECO block and the ECO column
+whole, the column with its frozen check against release 1.0's column; five
+further DRC seeds judged every window that the ECO changed.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
