@@ -569,15 +569,26 @@ the testbench document (Tumut-CMD testbench, section 6 Known misses). The
 block catches 93% of all mutants and 90% of the control draw, and the column
 93% and 85% (run 11).
 
-The ECO block's run leaves survivor 13 as well: a constant bit inverted in
+Run 16's ECO block left survivor 13 as well: a constant bit inverted in
 ``window_shifter`` where an entry past the end of the main reference line
 reads as zero. Release 1.0's run proved the same change equivalent (its
-mutant 12) on the same predictor RTL, which the ECO does not change; in the
-ECO block's run the command's proof of it stopped at its time limit, so it
-counts as a survivor. It has not been proved equivalent on the ECO RTL, and
-no testbench run of either release catches it, the extra stall run included.
-The ECO block catches 90% of all mutants and 90% of the control draw (run
-16).
+mutant 12) on the same predictor RTL, which the ECO does not change. In run
+16 the command's proof of it stopped at its time limit, so it counted as a
+survivor there, and no testbench run of either release catches it, the
+extra stall run included. In run 17 the command proved it equivalent on the
+ECO RTL, and the ECO block catches 93% of all mutants and 90% of the control
+draw, as release 1.0's does.
+
+The ECO column's draw numbers its mutants anew. Its survivors 20, 23, 93, 97
+and 107 change the same logic as release 1.0's column survivors 21, 24, 93,
+97 and 107, by the command's descriptions. Two more survived release 1.0's
+five column runs on the ECO RTL in run 17: mutant 24, the first stage of
+block 0's compute reset synchronizer stuck at 1, which release 1.0's
+``reset_pulses`` run caught but whose early release the ECO's hold-off
+hides, and mutant 25, ``hresp`` of block 3 stuck at 0. The ECO's column
+runs ``ready_holdoff`` (at a ``clk`` period of 2.0 ns) and ``errors``
+catch them, and the ECO column catches 93% of all mutants and 85% of the
+control draw (run 18).
 
 9.4 DRC coverage
 ----------------
@@ -588,6 +599,12 @@ seeds, 313 of the block's windows (90.7%, run 14) and 745 of the column's
 (55.8%, run 12) have been judged, with no marker on the block and none on
 the column outside a memory outline. The rest of each die, mostly over the
 memories, has not been judged.
+
+On the ECO block, the cells, fill and wiring that the ECO changed lie in 23
+of the 345 windows, all in the west columns of the die. The sign-off run
+and five further seeds judged all 23, and 224 windows in all (64.9%), with
+no marker (run 17, ``make eco_drc_squares``). The ECO block's other windows
+hold release 1.0's layout.
 
 10. Release 1.1
 ===============

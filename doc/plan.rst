@@ -845,4 +845,7 @@ review, finding E1), so it was replaced before the layout was signed off.
 The layout of the ECO (run 15) added the 17 cells and removed the 6, and the
 frozen check found no cell moved and 40 nets rerouted (run 16). The column
 places the same four blocks as in release 1.0, so its own goals are no cell
-moved or added and no net rerouted.
+moved or added and no net rerouted. Its frozen check starts from release
+1.0's column layout, read from its DEF into a database
+(``make eco_column_start``), since the sign-off command refuses a start DEF
+equal to the final one; it found no change, and the goals held (run 17).
