@@ -38,6 +38,8 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 16c     release 1.1, ECO column    +95.0       0          +21.4   0         n/a    0         130,069    16
 17      ECO PASS, DRC seeds        +25.4       0          +11.4   0         0      69,271    32,517     17
 17c     ECO column, OPEN (tool)    +95.0       0          +21.4   0         n/a    0         130,069    17
+18      release 1.1, ECO PASS      +25.4       0          +11.4   0         0      69,271    32,517     18
+18c     release 1.1, ECO column    +95.0       0          +21.4   0         n/a    0         130,069    18
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -63,6 +65,9 @@ and runs/signoff.csv gained the ECO levels' rows. Run 17 rebuilt every
 layout on a new machine and signed off the ECO block and the ECO column
 whole, the column with its frozen check against release 1.0's column; five
 further DRC seeds judged every window that the ECO changed.
+Run 18 is release 1.1 from a clean checkout of commit ``346ddf8``: all four
+levels signed off with their recorded verdicts, the hand-off and the
+release runs of both ECO levels.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
