@@ -201,26 +201,44 @@ drc_coverage:
 # ----------------------------------------------------------------------------
 
 HANDOFF     := build/handoff
+HANDOFF_1_1 := build/handoff_1.1
 HANDOFF_1_0 := build/handoff_1.0
 
-.PHONY: handoff handoff_1.0
+.PHONY: handoff handoff_1.1 handoff_1.0
 
-# Release 1.1: the ECO block and its column
-handoff: eco_gds eco_views eco_column
+# Release 1.2: the ECO 2 block and its column
+handoff: eco2_gds eco2_views eco2_column
 	@mkdir -p $(HANDOFF)
 	for mode in func shift; do \
-	    env BUILD_DIR=$(ECO_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	    env BUILD_DIR=$(ECO2_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	        > $(ECO2_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(ECO2_LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	env BUILD_DIR=$(ECO2_COLUMN_BUILD) BLOCK_LEF=$(ECO2_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	    > $(ECO2_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO2_COLUMN_LOGS)/netlist.log; exit 1; }
+	python3 scripts/handoff.py $(HANDOFF) \
+	    $(ECO2_BUILD)/final.gds=$(BLOCK).gds $(ECO2_BLOCK_LEF) \
+	    $(ECO2_BUILD)/$(BLOCK)_SS.lib $(ECO2_BUILD)/$(BLOCK)_TT.lib $(ECO2_BUILD)/$(BLOCK)_FF.lib \
+	    $(ECO2_BUILD)/final.v=$(BLOCK).v $(ECO2_BUILD)/$(BLOCK).spef \
+	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(ECO2_BUILD)/$(BLOCK)_SS_arrival.tcl $(ECO2_BUILD)/$(BLOCK)_TT_arrival.tcl $(ECO2_BUILD)/$(BLOCK)_FF_arrival.tcl \
+	    $(ECO2_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+
+# Release 1.1: the ECO 1 block and its column
+handoff_1.1: eco_gds eco_views eco_column
+	@mkdir -p $(HANDOFF_1_1)
+	for mode in func shift; do \
+	    env BUILD_DIR=$(ECO_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF_1_1)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
 	        > $(ECO_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(ECO_LOGS)/handoff_$$mode.log; exit 1; }; \
 	done
-	env BUILD_DIR=$(ECO_COLUMN_BUILD) BLOCK_LEF=$(ECO_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	env BUILD_DIR=$(ECO_COLUMN_BUILD) BLOCK_LEF=$(ECO_BLOCK_LEF) NETLIST_OUT=$(HANDOFF_1_1)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
 	    > $(ECO_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO_COLUMN_LOGS)/netlist.log; exit 1; }
-	python3 scripts/handoff.py $(HANDOFF) \
+	python3 scripts/handoff.py $(HANDOFF_1_1) \
 	    $(ECO_BUILD)/final.gds=$(BLOCK).gds $(ECO_BLOCK_LEF) \
 	    $(ECO_BUILD)/$(BLOCK)_SS.lib $(ECO_BUILD)/$(BLOCK)_TT.lib $(ECO_BUILD)/$(BLOCK)_FF.lib \
 	    $(ECO_BUILD)/final.v=$(BLOCK).v $(ECO_BUILD)/$(BLOCK).spef \
-	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(HANDOFF_1_1)/$(BLOCK)_func.sdc $(HANDOFF_1_1)/$(BLOCK)_shift.sdc \
 	    $(ECO_BUILD)/$(BLOCK)_SS_arrival.tcl $(ECO_BUILD)/$(BLOCK)_TT_arrival.tcl $(ECO_BUILD)/$(BLOCK)_FF_arrival.tcl \
-	    $(ECO_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+	    $(ECO_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF_1_1)/$(COLUMN).v
 
 # Release 1.0, from the frozen sources
 handoff_1.0: gds views column
@@ -367,7 +385,11 @@ eco_counterexamples: eco_sources
 # hresetn to the response pins through the clear arcs, which the sign-off
 # timing leaves untimed; release 1.0 has no such path
 eco_reset_path:
-	$(ECO_ENV) $(LAYOUT) scripts/reset_response_path.tcl | grep -E '^(PASS|FAIL)'
+	@mkdir -p build/checks_eco1
+	@$(ECO_ENV) $(LAYOUT) scripts/reset_response_path.tcl > build/checks_eco1/reset_response_path.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks_eco1/reset_response_path.log; \
+	[ $$status -eq 0 ] && [ $$(grep -c '^PASS' build/checks_eco1/reset_response_path.log) -eq 4 ] \
+	    || { echo "FAIL reset_response_path: exit $$status, see build/checks_eco1/reset_response_path.log"; exit 1; }
 
 # What the ECO moved at the block's outputs: the worst path to each named
 # output on each edge, release 1.0's block against the ECO's (report only)
@@ -407,6 +429,132 @@ eco_xcheck: eco_sources
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_BUILD)/files.f
 	$(MAKE) -C tests/xcheck FILES=$(ECO_BUILD)/files.f
 
+# ============================================================================
+# ECO 2: memory clock buffers resized in release 1.1's routed block (release 1.2)
+# ============================================================================
+# No source changes: the netlist is ECO 1's with eight clock buffers resized,
+# and every view of the block and its column is rebuilt by the frozen scripts.
+
+ECO2_BUILD          := build/$(BLOCK)_eco2
+ECO2_LOGS           := $(ECO2_BUILD)/logs
+ECO2_ENV            := env BUILD_DIR=$(ECO2_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
+ECO2_COLUMN_BUILD   := build/$(COLUMN)_eco2
+ECO2_COLUMN_LOGS    := $(ECO2_COLUMN_BUILD)/logs
+ECO2_BLOCK_LEF      := $(ECO2_BUILD)/$(BLOCK).lef
+
+.PHONY: eco2 eco2_final eco2_gds eco2_views eco2_column eco2_column_start
+
+# The resize on ECO 1's routed database
+eco2: eco
+	@mkdir -p $(ECO2_LOGS)
+	$(STAGE) $(ECO2_BUILD)/stamps/eco2 --in $(ECO_BUILD)/route.odb $(SDC) flow/platform.tcl flow/eco2.tcl \
+	    --out $(ECO2_BUILD)/route.odb -- \
+	    sh -c '$(ECO2_ENV) ECO_START=$(ECO_BUILD)/route.odb $(LAYOUT) flow/eco2.tcl \
+	        > $(ECO2_LOGS)/eco2.log 2>&1 || (tail -40 $(ECO2_LOGS)/eco2.log; exit 1)'
+
+# The frozen finish, GDS and view scripts on ECO 2's own folder
+eco2_final: eco2
+	$(STAGE) $(ECO2_BUILD)/stamps/final --in $(ECO2_BUILD)/route.odb $(SDC) flow/platform.tcl flow/finish.tcl \
+	    --out $(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v $(ECO2_BLOCK_LEF) $(ECO2_BUILD)/tumut_cmd.spef -- \
+	    sh -c '$(ECO2_ENV) $(LAYOUT) flow/finish.tcl > $(ECO2_LOGS)/final.log 2>&1 || (tail -40 $(ECO2_LOGS)/final.log; exit 1)'
+
+eco2_gds: eco2_final
+	$(STAGE) $(ECO2_BUILD)/stamps/gds --in $(ECO2_BUILD)/final.def flow/gds.py --out $(ECO2_BUILD)/final.gds -- \
+	    klayout -zz -r flow/gds.py -rd def_file=$(ECO2_BUILD)/final.def -rd gds_file=$(ECO2_BUILD)/final.gds \
+	    -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+eco2_views: eco2_final
+	for corner in slow typical fast; do \
+	    tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+	    $(STAGE) $(ECO2_BUILD)/stamps/view_$$corner --in $(ECO2_BUILD)/route.odb $(ECO2_BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
+	        --out $(ECO2_BUILD)/tumut_cmd_$$tag.lib $(ECO2_BUILD)/tumut_cmd_$${tag}_arrival.tcl -- \
+	        sh -c "env BUILD_DIR=$(ECO2_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO2_LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
+# The column of four ECO 2 blocks, by the frozen column scripts, from ECO 1's
+# sources
+eco2_column: eco_sources eco2_gds eco2_final
+	@mkdir -p $(ECO2_COLUMN_LOGS) $(ECO2_COLUMN_BUILD)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO2_COLUMN_BUILD)/files.f
+	$(STAGE) $(ECO2_COLUMN_BUILD)/stamps/synth --in $(ECO2_COLUMN_BUILD)/files.f $(ECO_SRC)/rtl/tumut_column.sv \
+	    $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk --out $(ECO2_COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(ECO2_COLUMN_BUILD)/files.f $(ECO_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
+	        $(ECO2_COLUMN_BUILD)/synth.v $(ECO2_COLUMN_BUILD)/reports/synth $(THREADS) > $(ECO2_COLUMN_LOGS)/synth.log 2>&1 \
+	        || (tail -40 $(ECO2_COLUMN_LOGS)/synth.log; exit 1)'
+	$(STAGE) $(ECO2_COLUMN_BUILD)/stamps/layout --in $(ECO2_COLUMN_BUILD)/synth.v $(ECO2_BLOCK_LEF) flow/column.tcl \
+	    --out $(ECO2_COLUMN_BUILD)/final.def $(ECO2_COLUMN_BUILD)/final.odb -- \
+	    sh -c 'env BUILD_DIR=$(ECO2_COLUMN_BUILD) BLOCK_LEF=$(ECO2_BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(ECO2_COLUMN_LOGS)/layout.log 2>&1 \
+	        || (tail -40 $(ECO2_COLUMN_LOGS)/layout.log; exit 1)'
+	$(STAGE) $(ECO2_COLUMN_BUILD)/stamps/gds --in $(ECO2_COLUMN_BUILD)/final.def $(ECO2_BLOCK_LEF) $(ECO2_BUILD)/final.gds flow/column_gds.py \
+	    --out $(ECO2_COLUMN_BUILD)/final.gds -- \
+	    klayout -zz -r flow/column_gds.py -rd def_file=$(ECO2_COLUMN_BUILD)/final.def -rd gds_file=$(ECO2_COLUMN_BUILD)/final.gds \
+	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(ECO2_BLOCK_LEF)" \
+	    -rd block_gds=$(ECO2_BUILD)/final.gds -rd block=$(BLOCK)
+	python3 scripts/bump_sources.py $(ECO2_COLUMN_BUILD)/final.def --check signoff/$(COLUMN)_eco2.toml
+	python3 scripts/check_column_pins.py $(ECO2_COLUMN_BUILD)/final.def $(ECO2_BUILD)/final.def
+
+# Release 1.1's column layout as the start of the ECO 2 column's frozen check,
+# written as eco_column_start writes release 1.0's
+eco2_column_start: eco_column
+	@mkdir -p $(ECO2_COLUMN_LOGS)
+	$(STAGE) $(ECO2_COLUMN_BUILD)/stamps/frozen_start --in $(ECO_COLUMN_BUILD)/final.def $(ECO_BLOCK_LEF) flow/frozen_start.tcl \
+	    --out $(ECO2_COLUMN_BUILD)/frozen_start.odb -- \
+	    sh -c 'env TECH_LEF=$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(ECO_BLOCK_LEF) START_DEF=$(ECO_COLUMN_BUILD)/final.def \
+	        START_ODB=$(ECO2_COLUMN_BUILD)/frozen_start.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/frozen_start.tcl \
+	        > $(ECO2_COLUMN_LOGS)/frozen_start.log 2>&1 || (tail -40 $(ECO2_COLUMN_LOGS)/frozen_start.log; exit 1)'
+
+# Own checks of ECO 2: the same scripts on its folders. The floorplan is
+# release 1.0's, which both ECOs keep.
+ECO2_CHECK_ARGS := CHECK_BLOCK=$(ECO2_BUILD) CHECK_COLUMN=$(ECO2_COLUMN_BUILD) CHECKS=build/checks_eco2 \
+                   CHECK_FLOORPLAN=$(BUILD)/floorplan.def
+
+.PHONY: eco2_reset_path eco2_checks eco2_floorplan_check eco2_column_feedthrough eco2_memory_paths eco2_drc_squares eco2_lef_check
+
+eco2_checks:
+	$(MAKE) --no-print-directory checks $(ECO2_CHECK_ARGS)
+
+eco2_floorplan_check:
+	python3 scripts/check_floorplan.py --def $(ECO2_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
+
+eco2_column_feedthrough:
+	env COLUMN_NETLIST=$(ECO2_COLUMN_BUILD)/synth.v \
+	    BLOCK_LIBS="$(ECO2_BUILD)/$(BLOCK)_SS.lib $(ECO2_BUILD)/$(BLOCK)_TT.lib $(ECO2_BUILD)/$(BLOCK)_FF.lib" \
+	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+# Paths into and out of the memories, release 1.1's block against ECO 2's:
+# setup at SS, hold at FF, in both modes
+eco2_memory_paths:
+	@mkdir -p build/checks_eco2
+	@failed=0; for build in $(ECO_BUILD) $(ECO2_BUILD); do for corner in SS FF; do for mode in func shift; do \
+	    log=build/checks_eco2/memory_paths_$$(basename $$build)_$${corner}_$$mode.log; \
+	    env CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_LAYOUT=$$build/route.odb CHECK_SPEF=$$build/tumut_cmd.spef \
+	        $(LAYOUT) scripts/memory_paths.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|memory_paths)' $$log | sed "s|^|$$(basename $$build) |"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL memory_paths $$build $$corner $$mode: see $$log"; failed=1; fi; \
+	done; done; done; exit $$failed
+
+# The DRC grid squares that ECO 2 changed against release 1.1's block, and
+# whether ECO 2's sign-off run and seeds judged every one
+eco2_drc_squares:
+	@mkdir -p build/checks_eco2
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(ECO2_BUILD)/final.def build/signoff/$(BLOCK)_eco2 \
+	    $$(ls -dv build/drc/$(BLOCK)_eco2_seed* 2>/dev/null | grep -v '\.log$$') --lef $(MEMORY_LEFS) > build/checks_eco2/drc_coverage.txt
+	cat build/checks_eco2/drc_coverage.txt
+	$${PYTHON_EXE:-python3} scripts/eco_squares.py $(ECO_BUILD)/final.def $(ECO2_BUILD)/final.def --lef $(CELL_LEFS) \
+	    --coverage build/checks_eco2/drc_coverage.txt
+
+# hresetn to the response pins through the clear arcs, as eco_reset_path
+eco2_reset_path:
+	@mkdir -p build/checks_eco2
+	@$(ECO2_ENV) $(LAYOUT) scripts/reset_response_path.tcl > build/checks_eco2/reset_response_path.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks_eco2/reset_response_path.log; \
+	[ $$status -eq 0 ] && [ $$(grep -c '^PASS' build/checks_eco2/reset_response_path.log) -eq 4 ] \
+	    || { echo "FAIL reset_response_path: exit $$status, see build/checks_eco2/reset_response_path.log"; exit 1; }
+
+# The block's abstract stays as release 1.1 gave it
+eco2_lef_check:
+	cmp $(ECO_BLOCK_LEF) $(ECO2_BLOCK_LEF) && echo "PASS eco2_lef_check: $(ECO2_BLOCK_LEF) equals $(ECO_BLOCK_LEF)"
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -417,7 +565,14 @@ include scripts/checks.mk
 # Sign-off of both levels from a clean build
 # ============================================================================
 
-.PHONY: signoff
+.PHONY: signoff signoff_1.1 signoff_1.0
 
+# Release 1.2 by default; the earlier releases keep their own targets
 signoff:
-	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.2
+
+signoff_1.1:
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.1
+
+signoff_1.0:
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.0

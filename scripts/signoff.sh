@@ -1,17 +1,31 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuild all four levels and sign them off
+# signoff.sh : rebuild a release's layouts and sign off its two levels
 # ============================================================================
-# Every step runs even after a failure, so that one miss does not hide the
-# others; the script fails if any step failed.
+# Usage: scripts/signoff.sh [RELEASE]    RELEASE is 1.2 (the default), 1.1 or 1.0
+#
+# Builds the chain of layouts that the release stands on (release 1.0's
+# block and column, then ECO 1 on that block, then ECO 2 on ECO 1's, each
+# with its column), signs off the release's block and then its column with
+# the sign-off command, and runs the release's own checks. Every step runs
+# even after a failure, so that one miss does not hide the others; the
+# script fails if any step failed.
 
 set -u
 cd "$(dirname "$0")/.."
 
+release=${1:-1.2}
 threads=${THREADS:-8}
-signoff_threads=${SIGNOFF_THREADS:-7}
+signoff_threads=${SIGNOFF_THREADS:-14}
 results=()
 failed=0
+
+case $release in
+    1.0) block=tumut_cmd      column=tumut_column ;;
+    1.1) block=tumut_cmd_eco1 column=tumut_column_eco1 ;;
+    1.2) block=tumut_cmd_eco2 column=tumut_column_eco2 ;;
+    *)   echo "signoff.sh: FAIL, no release '$release' (1.2, 1.1 or 1.0)"; exit 2 ;;
+esac
 
 step() {
     local name=$1
@@ -26,47 +40,73 @@ step() {
     fi
 }
 
-# Two sign-off runs side by side, each with a log of its own
-signoff_pair() {
-    local first=$1 second=$2 pids=() status=0
-    for level in "$first" "$second"; do
-        signoff run "signoff/$level.toml" -j "$signoff_threads" ${SIGNOFF_ARGS:-} --out "build/signoff/$level" \
-            > "build/signoff/$level.log" 2>&1 &
-        pids+=($!)
-    done
-    for index in 0 1; do
-        wait "${pids[$index]}" || status=1
-    done
-    tail -n 3 "build/signoff/$first.log" "build/signoff/$second.log"
+# One sign-off run with a log of its own. SIGNOFF_ARGS passes --record when
+# the runs are to become the record.
+signoff_level() {
+    local level=$1 status=0
+    # shellcheck disable=SC2086
+    signoff run "signoff/$level.toml" -j "$signoff_threads" ${SIGNOFF_ARGS:-} --out "build/signoff/$level" \
+        > "build/signoff/$level.log" 2>&1 || status=1
+    tail -n 3 "build/signoff/$level.log"
     return $status
 }
 
 mkdir -p build/signoff
+echo "=== release $release: $block and $column"
 
-# Layouts: release 1.0's block and column, then the ECO on that block
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
 step "block layout, GDS and views" make final gds views THREADS="$threads"
 step "column netlist, layout and GDS" make column THREADS="$threads"
-step "ECO block layout, GDS and views" make eco_gds eco_views THREADS="$threads"
-step "ECO column netlist, layout, GDS and frozen start" make eco_column eco_column_start THREADS="$threads"
+if [ "$release" != 1.0 ]; then
+    step "ECO 1 block layout, GDS and views" make eco_gds eco_views THREADS="$threads"
+    step "ECO 1 column netlist, layout, GDS and frozen start" make eco_column eco_column_start THREADS="$threads"
+fi
+if [ "$release" = 1.2 ]; then
+    step "ECO 2 block layout, GDS and views" make eco2_gds eco2_views THREADS="$threads"
+    step "ECO 2 column netlist, layout, GDS and frozen start" make eco2_column eco2_column_start THREADS="$threads"
+fi
 
-# Sign-off command, blocks first, since each column reads its block's report.
-# SIGNOFF_ARGS passes --record when the runs are to become the record.
-step "sign-off tumut_cmd and tumut_cmd_eco1" signoff_pair tumut_cmd tumut_cmd_eco1
-step "sign-off tumut_column and tumut_column_eco1" signoff_pair tumut_column tumut_column_eco1
+# ----------------------------------------------------------------------------
+# Sign-off command: the block first, since the column reads its block's run
+# ----------------------------------------------------------------------------
 
-# Own checks of release 1.0
-step "clock trees, cells, views, flat timing, scan shift" make checks
-step "feedthrough report" make column_feedthrough
-step "four-state check after reset" make -C tests/xcheck
+step "sign-off $block" signoff_level "$block"
+step "sign-off $column" signoff_level "$column"
 
-# Own checks of the ECO design
-step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
-step "ECO floorplan and scan chains" make eco_floorplan_check
-step "ECO clock trees, cells, views, flat timing, scan shift" make eco_checks
-step "ECO feedthrough report" make eco_column_feedthrough
-step "ECO four-state check after reset" make eco_xcheck
-step "ECO reset to response path" make eco_reset_path
+# ----------------------------------------------------------------------------
+# Own checks of the release
+# ----------------------------------------------------------------------------
 
-echo "=== summary"
+case $release in
+    1.0)
+        step "clock trees, cells, views, flat timing, scan shift" make checks
+        step "feedthrough report" make column_feedthrough
+        step "four-state check after reset" make -C tests/xcheck
+        ;;
+    1.1)
+        step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
+        step "ECO floorplan and scan chains" make eco_floorplan_check
+        step "ECO clock trees, cells, views, flat timing, scan shift" make eco_checks
+        step "ECO feedthrough report" make eco_column_feedthrough
+        step "ECO four-state check after reset" make eco_xcheck
+        step "ECO reset to response path" make eco_reset_path
+        ;;
+    1.2)
+        # The RTL is ECO 1's, so its runs and four-state check are ECO 1's
+        step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
+        step "four-state check after reset" make eco_xcheck
+        step "ECO 2 floorplan and scan chains" make eco2_floorplan_check
+        step "ECO 2 clock trees, cells, views, flat timing, scan shift" make eco2_checks
+        step "ECO 2 feedthrough report" make eco2_column_feedthrough
+        step "ECO 2 reset to response path" make eco2_reset_path
+        step "ECO 2 memory paths against release 1.1" make eco2_memory_paths
+        step "ECO 2 abstract against release 1.1" make eco2_lef_check
+        ;;
+esac
+
+echo "=== summary, release $release"
 printf '%s\n' "${results[@]}"
 exit $failed
