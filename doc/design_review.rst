@@ -149,9 +149,14 @@ patch applied to a copy of the frozen RTL.
        old copy again, so ``job_ready`` rises early and a job may run with a
        configuration older than the last write (604 of 84,000 probe trials).
      - Release 1.0 asked each reset to stay asserted across a rising edge
-       of its own clock. Release 1.1: the ``clk`` side's request
-       synchronizer and acknowledge reset high, so a copy is taken only
-       after the request reads low, and the pulse rule is dropped.
+       of its own clock. Release 1.1 (and 1.2, which keeps its RTL): the
+       ``clk`` side's request synchronizer is held in reset, at its reset
+       values of release 1.0, until 15 ``clk`` cycles after that side
+       leaves reset (the status crossing's settle count). The ``hclk`` side
+       drops a request raised before the reset within one ``hclk`` cycle,
+       so the old copy is never taken again, and the pulse rule is dropped.
+       The first form of the patch reset the synchronizer and acknowledge
+       high instead; finding E1 below replaced it.
      - testbench run ``test=rst_copy_pulse`` (fails on the frozen RTL,
        passes on the ECO RTL), reset pulse probe on the ECO RTL (0 of 84,000
        trials fail), run 15
