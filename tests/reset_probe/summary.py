@@ -45,6 +45,8 @@ def main():
     for key in sorted(trials):
         kind, width, inside = key
         print(f"{kind} {width:g} {inside} {trials[key]} {fails[key]} {stale[key]}")
+    # The generator line comes last, so that the counts keep their lines
+    print("# written by tests/reset_probe/run.sh (tests/reset_probe/summary.py) from the probe logs")
 
 
 if __name__ == "__main__":
