@@ -27,6 +27,20 @@ tumut_cmd_eco1,setup_slack_ns,0.025427
 tumut_cmd_eco1,synth_cells,69271
 tumut_cmd_eco1,timed_endpoints,64542
 tumut_cmd_eco1,wire_length_um,571431
+tumut_cmd_eco2,bench_job_cycles_16x16,707
+tumut_cmd_eco2,cell_area_um2,13604.1
+tumut_cmd_eco2,core_area_um2,32118.2
+tumut_cmd_eco2,die_area_um2,32517.4
+tumut_cmd_eco2,excepted_endpoints,678
+tumut_cmd_eco2,exceptions,13
+tumut_cmd_eco2,hold_slack_ns,0.011074
+tumut_cmd_eco2,max_delays_ns,5.88263
+tumut_cmd_eco2,period_ns,1
+tumut_cmd_eco2,power_mw,65.7138
+tumut_cmd_eco2,setup_slack_ns,0.025427
+tumut_cmd_eco2,synth_cells,69271
+tumut_cmd_eco2,timed_endpoints,64542
+tumut_cmd_eco2,wire_length_um,571470
 tumut_column,bench_job_cycles_16x16,707
 tumut_column,cell_area_um2,0
 tumut_column,core_area_um2,130069
@@ -55,3 +69,17 @@ tumut_column_eco1,setup_slack_ns,0.094987
 tumut_column_eco1,synth_cells,0
 tumut_column_eco1,timed_endpoints,2678
 tumut_column_eco1,wire_length_um,183.396
+tumut_column_eco2,bench_job_cycles_16x16,707
+tumut_column_eco2,cell_area_um2,0
+tumut_column_eco2,core_area_um2,130069
+tumut_column_eco2,die_area_um2,130069
+tumut_column_eco2,excepted_endpoints,126
+tumut_column_eco2,exceptions,9
+tumut_column_eco2,hold_slack_ns,0.021398
+tumut_column_eco2,max_delays_ns,3.38243
+tumut_column_eco2,period_ns,1
+tumut_column_eco2,power_mw,262.855
+tumut_column_eco2,setup_slack_ns,0.095166
+tumut_column_eco2,synth_cells,0
+tumut_column_eco2,timed_endpoints,2678
+tumut_column_eco2,wire_length_um,183.396
