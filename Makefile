@@ -508,7 +508,7 @@ eco2_column_start: eco_column
 ECO2_CHECK_ARGS := CHECK_BLOCK=$(ECO2_BUILD) CHECK_COLUMN=$(ECO2_COLUMN_BUILD) CHECKS=build/checks_eco2 \
                    CHECK_FLOORPLAN=$(BUILD)/floorplan.def
 
-.PHONY: eco2_reset_path eco2_checks eco2_floorplan_check eco2_column_feedthrough eco2_memory_paths eco2_drc_squares eco2_lef_check
+.PHONY: eco2_view_changes eco2_reset_path eco2_checks eco2_floorplan_check eco2_column_feedthrough eco2_memory_paths eco2_drc_squares eco2_lef_check
 
 eco2_checks:
 	$(MAKE) --no-print-directory checks $(ECO2_CHECK_ARGS)
@@ -550,6 +550,12 @@ eco2_reset_path:
 	grep -E '^(PASS|FAIL)' build/checks_eco2/reset_response_path.log; \
 	[ $$status -eq 0 ] && [ $$(grep -c '^PASS' build/checks_eco2/reset_response_path.log) -eq 4 ] \
 	    || { echo "FAIL reset_response_path: exit $$status, see build/checks_eco2/reset_response_path.log"; exit 1; }
+
+# What changed in the timing views against release 1.1's (report only)
+eco2_view_changes:
+	@for corner in SS TT FF; do \
+	    python3 scripts/lib_compare.py $(ECO_BUILD)/$(BLOCK)_$$corner.lib $(ECO2_BUILD)/$(BLOCK)_$$corner.lib || exit 1; \
+	done
 
 # The block's abstract stays as release 1.1 gave it
 eco2_lef_check:

@@ -40,6 +40,17 @@ step() {
 # Sources
 # ----------------------------------------------------------------------------
 
+# Every sign-off configuration and limits file reads, those of the releases
+# that CI builds no layout for among them
+validate_configurations() {
+    local file status=0
+    for file in signoff/*.toml; do
+        signoff validate "$file" > /dev/null || { echo "ci: $file does not validate"; status=1; }
+    done
+    return $status
+}
+step "configurations" validate_configurations
+
 step "signoff $BLOCK" signoff run signoff/$BLOCK.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/$BLOCK
 if [ -f signoff/tumut_column.toml ]; then

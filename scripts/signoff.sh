@@ -104,6 +104,7 @@ case $release in
         step "ECO 2 reset to response path" make eco2_reset_path
         step "ECO 2 memory paths against release 1.1" make eco2_memory_paths
         step "ECO 2 abstract against release 1.1" make eco2_lef_check
+        step "ECO 2 timing views against release 1.1 (report)" make eco2_view_changes
         ;;
 esac
 
