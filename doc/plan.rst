@@ -849,3 +849,68 @@ moved or added and no net rerouted. Its frozen check starts from release
 1.0's column layout, read from its DEF into a database
 (``make eco_column_start``), since the sign-off command refuses a start DEF
 equal to the final one; it found no change, and the goals held (run 17).
+
+14. ECO 2 (release 1.2)
+=======================
+
+Release 1.2 brings the skew of ``clk`` within its target of section 11 in
+release 1.1's routed block, as a timing ECO that changes no source. The
+outline, pins, memories, power grid, logic and registers stay as release 1.1
+has them, and release 1.0's and 1.1's scripts still build those releases.
+The plan is below; the figures of its first four items come from the timer
+on release 1.1's extracted wires, with the resized cells in place.
+
+1. Cause. Release 1.1 keeps release 1.0's tree, whose ``clk`` skew at SS is
+   85.7 ps with the memory clock pins counted: from 238.5 ps at the earliest
+   register to 324.2 ps at ``u_orig_ram_0.u_macro/clk``. Each memory clock
+   pin hangs on a BUFx4 of its own, built beside the pin by the tree stage
+   and fed from the net above its read registers' leaf (section 11). The
+   registers alone span 238.5 to 286.4 ps. Three memory pins arrive after
+   them, all on buffers fed from ``clknet_leaf_33_clk``: ``u_orig_ram_0``
+   at 324.2 ps, ``u_orig_ram_1`` at 323.4 ps and ``u_dsy_ram_0`` at
+   315.9 ps. The other five arrive at 281.5 to 286.2 ps, inside the
+   registers' span.
+2. Edit. The three buffers on ``clknet_leaf_33_clk``
+   (``u_orig_ram_0.clock_buffer``, ``u_orig_ram_1.clock_buffer`` and
+   ``u_dsy_ram_0.clock_buffer``) become BUFx12f. Resizing the two orig
+   buffers alone loads that net more and takes ``u_dsy_ram_0`` to
+   320.2 ps, for 81.7 ps of skew, so its buffer is resized too. The other
+   five buffers stay BUFx4: resizing them as well gives the same skew at
+   each corner, since none of them is the latest or the earliest sink.
+3. Expected skew of ``clk`` with the three resized: 58.2 ps at SS, 52.3 ps
+   at TT and 50.4 ps at FF (latest sink ``u_orig_ram_0`` at 296.7, 226.7
+   and 188.0 ps; the earliest registers keep 238.5, 174.4 and 137.6 ps).
+   The memory paths keep their margins (``scripts/memory_paths.tcl``, with
+   the constraints' derates): at SS the setup of the paths into the three
+   memories falls by 28 to 29 ps, to 174.5 ps at the least, and at FF the
+   hold of their read paths falls by 10 to 14 ps, to 201.4 ps at the least,
+   while the hold into them grows by 10 to 13 ps.
+4. Footprint and fill. BUFx12f is 0.972 um wide, against 0.378 um for
+   BUFx4: each resized buffer needs 11 more sites. The channels beside the
+   memories hold no fill next to any of the three, so each moves to the
+   nearest gap that fill alone holds, with every other cell locked, and the
+   fill under its new footprint is removed. The gap that it leaves takes new
+   fill after routing.
+5. Nets. The four nets on the buffers' pins (``clknet_leaf_33_clk`` and the
+   three ``memory_clock`` nets) lose their wires and are routed again by the
+   incremental global router and the detailed router, on the tree's layers
+   (M2 to M7) and with the routing rule that each has; none of the four
+   carries a non-default rule.
+6. Layout (``flow/eco2.tcl``, ``make eco2``). The stage starts from release
+   1.1's routed database as ``make eco`` builds it; release 1.0's finish,
+   GDS and view scripts then run on ECO 2's own build folder, and the column
+   of four ECO 2 blocks is built by the column scripts.
+7. Targets. No cell is added (``cells_added`` 0), at most the three resized
+   cells move (``cells_moved`` 3), and at most 12 nets are rerouted: the
+   four of item 5 and room for neighbouring wires that the detailed router
+   rips up. The column places the same blocks, so its goals are no cell
+   moved or added and no net rerouted. These bounds stand as goals in the
+   sign-off configurations of both ECO 2 levels, every limit of release 1.0
+   holds, and the abstract (LEF) stays as release 1.1's.
+
+The layout of ECO 2 (run 19) moved the three buffers 5.3, 8.2 and 23.3 um
+(``u_orig_ram_0``, ``u_orig_ram_1``, ``u_dsy_ram_0``), removed 7 fill
+cells under them and placed 12 new ones in the gaps that they left. The
+longer ``memory_clock`` wires put the latest sink at 301.9 ps at SS, for a
+skew of 63.4 ps at SS, 55.9 ps at TT and 53.4 ps at FF. The frozen check
+found the three resized cells moved and 6 nets rerouted, within the bounds.
