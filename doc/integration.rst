@@ -156,16 +156,32 @@ Clock       Corner  Insertion delay   Skew      Latest sink
 ``hclk``    FF      83.7 ps           2.7 ps    a configuration register
 ==========  ======  ================  ========  ==============================
 
-The skew of ``clk`` at SS misses its target by 5.7 ps. It runs from a
-register of the cost unit at 238.5 ps to the clock pin of the memory
-``u_orig_ram_0`` at 324.2 ps. Each memory clock pin is driven by a
-``BUFx4_ASAP7_75t_L`` of its own, which is slow into the pin's 25 fF. The
-registers alone span 47.9 ps at SS, 36.2 ps at TT and 32.2 ps at FF, the
-figures that runs 08, 11 and 13 gave without the memories. The miss stands in
-signoff/pending with the proposed fix, and it waits for the next layout
-change because the ECO keeps the clock tree frozen. The miss lies inside the
-block, whose sign-off timing includes the memory clock arrivals, and the
-arrivals of section 3.2 are unchanged.
+In releases 1.0 and 1.1 the skew of ``clk`` at SS misses its target by
+5.7 ps. It runs from a register of the cost unit at 238.5 ps to the clock
+pin of the memory ``u_orig_ram_0`` at 324.2 ps. Each memory clock pin is
+driven by a ``BUFx4_ASAP7_75t_L`` of its own, which is slow into the pin's
+25 fF. The registers alone span 47.9 ps at SS, 36.2 ps at TT and 32.2 ps at
+FF, the figures that runs 08, 11 and 13 gave without the memories. The miss
+stands in signoff/pending for both releases. It lies inside the block, whose
+sign-off timing includes the memory clock arrivals.
+
+Release 1.2 (ECO 2, specification, section 14) builds the three memory clock
+buffers on ``clknet_leaf_33_clk`` as ``BUFx12f_ASAP7_75t_L``. The registers
+keep their arrivals, and the latest sink is now a memory clock pin about
+15 ps after the latest register (run 19, repeated in run 20):
+
+==========  ======  ================  ========  ==============================
+Clock       Corner  Insertion delay   Skew      Latest sink
+==========  ======  ================  ========  ==============================
+``clk``     SS      301.9 ps          63.4 ps   ``u_orig_ram_1.u_macro/clk``
+``clk``     TT      230.4 ps          55.9 ps   ``u_orig_ram_0.u_macro/clk``
+``clk``     FF      191.0 ps          53.4 ps   ``u_orig_ram_0.u_macro/clk``
+``hclk``    SS      136.8 ps          5.9 ps    a configuration register
+``hclk``    TT      102.7 ps          3.2 ps    a configuration register
+``hclk``    FF      83.7 ps           2.6 ps    a configuration register
+==========  ======  ================  ========  ==============================
+
+The arrivals of section 3.2 move by 0.03 ps or less in release 1.2.
 
 The sign-off command gives a clock latency of 241 ps, a skew of 46 ps and a
 clock slew of 26 ps (runs 08 and 13).
@@ -606,12 +622,20 @@ and five further seeds judged all 23, and 224 windows in all (64.9%), with
 no marker (run 17, ``make eco_drc_squares``). The ECO block's other windows
 hold release 1.0's layout.
 
+On the ECO 2 block, the resized buffers, the fill around them and the four
+rerouted clock nets lie in 37 windows, since ``clknet_leaf_33_clk`` runs
+through the columns of memories. The sign-off run and twelve further seeds
+judged 36 of them, and 284 windows in all (82.3%), with no marker (run 19,
+``make eco2_drc_squares``). The 37th, over the memory ``u_nbr_cclm_ram_0``,
+is drawn by no seed screened so far, and has not been judged; the check
+therefore fails, and it is not a step of ``make signoff``.
+
 10. Release 1.1
 ===============
 
 Release 1.1 is release 1.0's layout with ECO 1 (specification, section 13),
-which fixes the reset hazards of section 4.3. ``make handoff`` builds its
-views and ``make handoff_1.0`` those of release 1.0, into build/handoff and
+which fixes the reset hazards of section 4.3. ``make handoff_1.1`` builds its
+views and ``make handoff_1.0`` those of release 1.0, into build/handoff_1.1 and
 build/handoff_1.0, with the same file names and manifest. What changed in
 the views is listed below.
 
@@ -647,3 +671,50 @@ The pins, the outline, the supply straps and the column's layout did not
 change, so a chip placed with release 1.0 takes release 1.1 without a change
 of its floorplan or routing to the block. The reset outcomes that changed are
 tabled in the specification, section 9.2.
+
+11. Release 1.2
+===============
+
+Release 1.2 is release 1.1's layout with ECO 2 (specification, section 14),
+which resizes the three memory clock buffers on ``clknet_leaf_33_clk`` to
+bring the ``clk`` skew within 80 ps at every corner (section 3.1). No
+source changed: the netlist is release 1.1's with three cells of another
+size. ``make handoff`` builds its views into build/handoff, and ``make
+handoff_1.1`` and ``make handoff_1.0`` those of the earlier releases into
+build/handoff_1.1 and build/handoff_1.0, with the same file names and
+manifest. What changed in the views is listed below (``make
+eco2_lef_check`` and ``make eco2_view_changes``, run 19).
+
+=============================  ==============================================================
+File                           Release 1.2 against release 1.1
+=============================  ==============================================================
+tumut_cmd.lef                  unchanged, byte for byte: pins, outline and obstructions
+tumut_cmd.gds                  three clock buffers resized and moved 5.3 to 23.3 um between
+                               the memories, 7 fill cells under them removed and 12 placed
+                               in the gaps that they left, and the wires of the four nets on their
+                               pins; pins, memories and supply straps unchanged
+tumut_cmd.v, tumut_cmd.spef    the same edits
+tumut_cmd_SS/TT/FF.lib         area +0.481 um2; the ``clk`` pin's maximum clock tree path
+                               22.3 ps shorter at SS (13.1 TT, 6.6 FF) and its minimum
+                               pulse width up to 6.3 ps different; every other arc within
+                               0.22 ps of release 1.1's; port slacks within 1.0 ps of the
+                               extracted ECO 2 block (own view check)
+tumut_cmd_*_arrival.tcl        mean ``clk`` arrival 0.03 ps earlier, ``hclk`` unchanged
+tumut_cmd_func/shift.sdc       the same constraints, written from the ECO 2 block
+tumut_column.gds, .v           the same column with the ECO 2 block's GDS; the column's own
+                               layout is release 1.1's, byte for byte
+=============================  ==============================================================
+
+The memory paths keep their margins. At SS the setup of the paths into the
+three memories whose clock is now earlier fell by 19 to 23 ps, to 183.7 ps
+at the least, and at FF the hold of their read paths fell by 3 to 7 ps, to
+212.3 ps at the least, while the hold into them grew by 5 to 7 ps, to
+31.4 ps at the least (``make eco2_memory_paths``, run 19). The block's
+worst setup slack (+25.4 ps) is unchanged and its worst hold slack at FF
+moved from +11.4 to +11.1 ps.
+
+A chip placed with release 1.1 takes release 1.2 without a change of its
+floorplan or routing to the block. A chip whose ``clk`` tree was balanced to
+the arrival files needs no change either; one balanced to the views'
+maximum clock tree path would see that path shorter by the figures above.
+

@@ -40,6 +40,10 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 17c     ECO column, OPEN (tool)    +95.0       0          +21.4   0         n/a    0         130,069    17
 18      release 1.1, ECO PASS      +25.4       0          +11.4   0         0      69,271    32,517     18
 18c     release 1.1, ECO column    +95.0       0          +21.4   0         n/a    0         130,069    18
+19      ECO 2 layout and sign-off  +25.4       0          +11.1   0         0      69,271    32,517     19
+19c     ECO 2 column               +95.2       0          +21.4   0         n/a    0         130,069    19
+20      release 1.2, ECO 2 PASS    +25.4       0          +11.1   0         0      69,271    32,517     20
+20c     release 1.2, ECO 2 column  +95.2       0          +21.4   0         n/a    0         130,069    20
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -68,6 +72,12 @@ further DRC seeds judged every window that the ECO changed.
 Run 18 is release 1.1 from a clean checkout of commit ``346ddf8``: all four
 levels signed off with their recorded verdicts, the hand-off and the
 release runs of both ECO levels.
+Run 19 laid ECO 2 into release 1.1's routed block, built its column, wrote
+both ECO 2 levels' rows into runs/signoff.csv and ran DRC seeds on the
+windows that ECO 2 changed.
+Run 20 is release 1.2 from a clean checkout of commit ``981881e``: the chain
+of six layouts, both ECO 2 levels signed off with the record, the own
+checks, the hand-off and the release runs of both ECO 2 levels.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
