@@ -700,7 +700,10 @@ tumut_cmd_SS/TT/FF.lib         area +0.481 um2; the ``clk`` pin's maximum clock 
                                0.22 ps of release 1.1's; port slacks within 1.0 ps of the
                                extracted ECO 2 block (own view check)
 tumut_cmd_*_arrival.tcl        mean ``clk`` arrival 0.03 ps earlier, ``hclk`` unchanged
-tumut_cmd_func/shift.sdc       the same constraints, written from the ECO 2 block
+tumut_cmd_func/shift.sdc       the same constraints, written from the ECO 2 block; the
+                               ``clk`` port budgets name another reference register
+                               (``u_engine.loading_context[11]``), the one whose arrival
+                               now lies nearest the mean ``clk`` arrival
 tumut_column.gds, .v           the same column with the ECO 2 block's GDS; the column's own
                                layout is release 1.1's, byte for byte
 =============================  ==============================================================
