@@ -624,11 +624,10 @@ hold release 1.0's layout.
 
 On the ECO 2 block, the resized buffers, the fill around them and the four
 rerouted clock nets lie in 37 windows, since ``clknet_leaf_33_clk`` runs
-through the columns of memories. The sign-off run and twelve further seeds
-judged 36 of them, and 284 windows in all (82.3%), with no marker (run 19,
-``make eco2_drc_squares``). The 37th, over the memory ``u_nbr_cclm_ram_0``,
-is drawn by no seed screened so far, and has not been judged; the check
-therefore fails, and it is not a step of ``make signoff``.
+through the columns of memories. The sign-off run and thirteen further
+seeds judged all 37, and 287 windows in all (83.2%), with no marker (run
+19, ``make eco2_drc_squares``). The seeds run apart from ``make signoff``,
+about 20 minutes each.
 
 10. Release 1.1
 ===============

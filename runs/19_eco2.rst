@@ -26,7 +26,8 @@ then ran from commit ``bf80d18`` on, at eight threads:
         --out build/signoff_try/tumut_cmd_eco2_record
     signoff run signoff/tumut_column_eco2.toml -j 9 --record --out build/signoff/tumut_column_eco2
     make eco2_checks eco2_floorplan_check eco2_lef_check eco2_reset_path eco2_column_feedthrough eco2_memory_paths eco2_view_changes
-    make drc_seeds LEVEL=tumut_cmd_eco2 DRC_SEEDS=N THREADS=2     (N = 42, 41, 23, 3, 63, 68, 9)
+    make drc_seeds LEVEL=tumut_cmd_eco2 DRC_SEEDS=N THREADS=2     (N = 42, 41, 23, 3, 63, 68, 9, 10, 14, 33, 87, 128, 151)
+    scripts/drc_screen.sh tumut_cmd 134 ... 158
     make eco2_drc_squares
 
 The command was at version 1.6d.
@@ -244,34 +245,37 @@ seed 14               69              1                      0            1,298 
 seed 33               69              1                      0            1,328 s
 seed 87               69              1                      0            1,254 s
 seed 128              69              1                      0            1,274 s
+seed 151              69              1                      0            1,341 s
 ====================  ==============  =====================  ===========  =========
 
 The column of new squares counts what each seed was chosen for from its
-screen; the runs' own windows were not compared with the screens. Every
-seed's drc check passed with no marker of a judged rule, and together the
-runs judged 284 of the block's 345 windows (82.3%). ``make
+screen; the runs' own windows were not compared with the screens. Square
+7,11 (69 to 79 um east, 105 to 114 um north, mostly over the memory
+``u_nbr_cclm_ram_0``, which rerouted wiring crosses) is drawn by none of the
+134 seeds that run 14 screened. Further seeds were screened here
+(``scripts/drc_screen.sh tumut_cmd 134 ...``, one at a time on one thread;
+seeds 134 to 158, listed in runs/19_screened.squares as the script wrote
+them; the screen of seed 159 was stopped and not kept), and seed 151 draws
+it. Every seed's drc check passed with no marker of a judged rule, and
+together the runs judged 287 of the block's 345 windows (83.2%). ``make
 eco2_drc_squares`` then reads:
 
 ::
 
-    judged: 36 of the 37 changed squares
-    not judged: 7,11
+    judged: 37 of the 37 changed squares
 
-and fails. Square 7,11 (69 to 79 um east, 105 to 114 um north, mostly over the
-memory ``u_nbr_cclm_ram_0``, which rerouted wiring crosses) is
-drawn by none of the 134 seeds that run 14 screened. Screening further
-seeds (``scripts/drc_screen.sh tumut_cmd 134 ...``) was started in this
-run, one seed at a time on one thread; seeds 134 to 148 were screened by
-the time of this record, and none of them draws square 7,11.
+and passes. Before seed 151 it read 36 of 37, ``not judged: 7,11``, and
+failed.
 
 7. Failed or not run
 ====================
 
-- The first layout of the stage (eight buffers) is described in section 2
-  and was not kept; its only record is this section.
+- The first layouts of the stage (eight buffers) were not kept; section 2
+  is their only record.
+- Whether each seed judged exactly the windows of its screen was not
+  checked; the coverage counts the windows that the runs themselves judged.
 - The block's whole run failed on its record and the column's on levels,
   both until the record was written; run 20 repeats both whole.
-- The DRC squares that section 6 leaves unjudged.
 - The ECO 2 column had no DRC seeds beyond its default draw.
 - ``make signoff`` does not run the DRC seeds, which take about 20 minutes
   each; ``make eco2_drc_squares`` reads those that ``make drc_seeds`` left.

@@ -73,8 +73,10 @@ Run 18 is release 1.1 from a clean checkout of commit ``346ddf8``: all four
 levels signed off with their recorded verdicts, the hand-off and the
 release runs of both ECO levels.
 Run 19 laid ECO 2 into release 1.1's routed block, built its column, wrote
-both ECO 2 levels' rows into runs/signoff.csv and ran DRC seeds on the
-windows that ECO 2 changed.
+both ECO 2 levels' rows into runs/signoff.csv and ran DRC seeds until every
+window that ECO 2 changed had been judged; runs/19_screened.squares lists
+the windows of the further seeds screened, as scripts/drc_screen.sh wrote
+it.
 Run 20 is release 1.2 from a clean checkout of commit ``981881e``: the chain
 of six layouts, both ECO 2 levels signed off with the record, the own
 checks, the hand-off and the release runs of both ECO 2 levels.
