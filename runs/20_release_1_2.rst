@@ -99,10 +99,43 @@ SS, TT and FF (both clocks, insertion and skew), cell report, view check
 feedthrough report, reset response path, memory paths, abstract against
 release 1.1, and the view changes report. The figures are run 19's.
 
-5. Not run here
+5. The earlier releases
+=======================
+
+After the release runs, the same clone ran the targets of the earlier
+releases side by side, each with ``SIGNOFF_ARGS=--record``, seven threads
+for each sign-off run, and ``make handoff_1.1``:
+
+==========================================  ==============================  ==========
+Step                                        Verdict                         Time
+==========================================  ==============================  ==========
+Sign-off, tumut_cmd_eco1 (recorded)         SIGNOFF PASS, 29 passed         1,268 s
+Sign-off, tumut_column_eco1 (recorded)      SIGNOFF OPEN, 28 passed         1,968 s
+Own checks of release 1.1 (six steps)       FAIL, clock skew at SS alone    180 s
+make signoff_1.1                            FAIL (exit 2)                   3,435 s
+Sign-off, tumut_cmd (recorded)              SIGNOFF PASS, 28 passed         1,269 s
+Sign-off, tumut_column (recorded)           SIGNOFF OPEN, 27 passed         1,917 s
+Own checks of release 1.0 (three steps)     FAIL, clock skew at SS alone    170 s
+make signoff_1.0                            FAIL (exit 2)                   3,363 s
+make handoff_1.1                            PASS, 14 views                  under 20 s
+==========================================  ==============================  ==========
+
+Each gave its recorded verdicts and its one recorded miss:
+
+::
+
+    FAIL clock_tree SS clk  skew        85.7 ps (limit 80), 238.5 ps at u_cost.g_stream[0].u_stream.g_slot[1].slot_row[0][10]$_DFF_P_/CLK to 324.2 ps at u_orig_ram_0.u_macro/clk
+
+which signoff/pending lists for both. Every other own check of both passed,
+the columns stayed open on their 'tool:' rows alone, and the recorded runs
+left runs/signoff.csv unchanged. Release 1.1's hand-off views against
+release 1.2's: the LEF and the column netlist are the same byte for byte,
+and the constraint files differ only in the ``clk`` reference register
+(integration notes, section 11).
+
+6. Not run here
 ===============
 
-``make signoff_1.1`` and ``make signoff_1.0`` were not run in this clone;
-runs 18 and 13 are the last to sign off those releases, whose layouts this
-run rebuilt as steps of the chain. The DRC seeds of ECO 2's changed windows
-ran in run 19's build, not here.
+The DRC seeds of ECO 2's changed windows ran in run 19's build, not here.
+CI ran at ``981881e``; the later commits change documents and run records
+alone.
