@@ -267,6 +267,13 @@ eco2_drc_squares`` then reads:
 and passes. Before seed 151 it read 36 of 37, ``not judged: 7,11``, and
 failed.
 
+The block's own timing of ``job_ready`` (scripts/output_arrival.tcl, run
+with ``BUILD_DIR=build/tumut_cmd_eco2 OUTPUT_PORTS=job_ready`` as ``make
+eco_output_arrival`` runs it on the earlier blocks) meets its budget by
+107.2 ps on the rising edge and 109.7 ps on the falling one, against 101.3
+and 103.9 ps on release 1.1's block, from the same start register with the
+same load (6.87 fF); release 1.0 had 164.8 ps.
+
 7. Failed or not run
 ====================
 
