@@ -914,3 +914,165 @@ cells under them and placed 12 new ones in the gaps that they left. The
 longer ``memory_clock`` wires put the latest sink at 301.9 ps at SS, for a
 skew of 63.4 ps at SS, 55.9 ps at TT and 53.4 ps at FF. The frozen check
 found the three resized cells moved and 6 nets rerouted, within the bounds.
+
+15. Power recovery (release 1.3)
+================================
+
+Release 1.3 lowers the block's power on the sustained workload to at most
+59.1 mW and the column's to at most 236.5 mW, 10% below release 1.2, at the
+same clock, function, ports, pins, outline, power grid and memory placement.
+The figures of section 15.1 are the sign-off command's power check on
+release 1.2 (run 20, typical corner, ``func`` mode, the whole ``workload``
+run), summed by ``scripts/power_breakdown.py``, and the idle shares come
+from the register trace of the same run (``tests/power_probe``). Both were
+read in run 21.
+
+15.1 Breakdown
+--------------
+
+The block drew 65.71 mW. The table below gives it by kind of cell. The
+memory macros appear twice: their Liberty views charge 1.345 pJ on each
+edge of the clock pin, whether the macro is enabled or not, and the limits
+add a fixed 3.0, 2.0 or 1.5 mW for each macro on top.
+
+==========================  =======  =========  =======
+Kind                        Cells    Power mW   Share
+==========================  =======  =========  =======
+Memory clock pins           8        22.60      34.4%
+Memory additions (limits)   8        16.00      24.3%
+Registers                   15,649   14.21      21.6%
+Clock tree buffers          1,068    6.72       10.2%
+Logic                       72,308   6.05       9.2%
+Clock gates                 122      0.14       0.2%
+==========================  =======  =========  =======
+
+Internal power was 39.79 mW, switching 8.77 mW and leakage 1.15 mW. Of the
+15,649 registers, 6,114 (39.1%) sit behind one of the 122 clock gates. The
+next table gives each unit with its registers and its idle share, the share
+of the workload's cycles in which none of its registers changes. Logic
+cells go to the unit of the nearest register or memory that they feed,
+since synthesis flattens their names.
+
+====================  =========  =====  ========  ===========
+Unit                  Registers  Gated  Power mW  Idle share
+====================  =========  =====  ========  ===========
+u_orig_ram[q]         162        0      11.95     50.9%
+u_dsy_ram[q]          82         0      9.77      73.2%
+u_nbr_line_ram[q]     82         0      8.74      94.9%
+u_nbr_cclm_ram[q]     62         0      8.72      91.0%
+u_cost                3,828      1,120  7.78      1.4%
+clock tree            --         --     6.72      --
+u_predictor           4,468      3,722  4.06      0.9%
+u_cclm                3,947      1,272  3.25      77.4%
+u_job_input           1,511      0      2.21      62.8%
+u_engine              526        0      0.69      1.2%
+u_orig_delay          240        0      0.64      1.6%
+u_ahb_regs            444        0      0.46      45.0%
+u_rank                190        0      0.23      98.9%
+u_result              97         0      0.12      99.7%
+====================  =========  =====  ========  ===========
+
+The memory rows hold both banks, with their macros. A memory's chip enable
+is high in 51.3% of the cycles for ``u_orig_ram``, 29.9% for ``u_dsy_ram``,
+7.6% for ``u_nbr_line_ram`` and 12.8% for ``u_nbr_cclm_ram``, each bank
+alike. The enables of the existing clock gates are high in 23.5% of the
+cycles for the twenty slot gates of ``u_cost`` (56 registers each), 42.9%
+and 51.5% for the lane and model gates of ``u_predictor`` (720 and 348
+registers), 0.9% for the two slot gates of ``u_cclm`` (636 registers each),
+and under 7% for the 98 gates of the reference file (2,654 registers).
+
+15.2 Measures and estimates
+---------------------------
+
+The measures below are in order of their estimated saving at the typical
+corner. Each estimate takes the power of the cells that a measure touches,
+in section 15.1, times the share of cycles that it removes.
+
+1. Memory clock gates, 17.1 mW. Each memory wrapper gates its macro's
+   clock with the chip enable, so that a macro is clocked only in the
+   cycles that access it. The eight clock pins then draw 2.69 mW times
+   their enable duty, 5.5 mW in all, against 22.6 mW.
+2. Clock gates on the ungated registers of ``u_cclm``, at most 2.4 mW. Its
+   2,675 ungated registers hold in 77.4% of the cycles.
+3. Clock gates on ``u_job_input`` and its downsampler, at most 1.2 mW
+   (1,511 registers, 62.8% idle).
+4. Clock gates on the ungated registers of ``u_cost`` that hold for most of
+   a job (28.1% of its registers change in fewer than 10% of the cycles),
+   at most 0.9 mW.
+5. RVT cells where slack allows, at most 0.8 mW. All logic is LVT, and
+   leakage is 1.15 mW at the typical corner.
+6. Smaller cells on paths with slack after routing, and operand holding in
+   ``u_cost`` and ``u_predictor``, each at most 0.5 mW. Both units are busy
+   in 98% of the cycles, so their logic toggles on real data.
+7. Clock gates on ``u_rank`` and ``u_result``, at most 0.3 mW.
+8. A wider spacing rule on the clock nets, at most 0.2 mW. The clock
+   nets carry 5.75 pF, of which 0.82 pF is coupling, and 0.56 pF of that
+   lies on the leaf nets.
+
+Measure 1 alone is estimated to bring the block to 48.6 mW, 26% below
+release 1.2 and 10.5 mW inside the goal, and it changes only the memories'
+own clock branches. Measures 2 to 4 and 7 add gated branches to the
+register tree, which the tree stage (section 11) would have to balance in a
+new layout, and measures 5, 6 and 8 save under 1 mW each. Release 1.3
+therefore takes measure 1 alone, as an ECO on release 1.2's routed block,
+and the others stand with their estimates for a later release.
+
+The tree stage gives the upper levels of both trees a non-default rule
+(twice the default spacing, ``CTS_NDR_0``), 20 nets from each root down to
+the fourth level. The branch nets below them, the leaf nets and the memory
+clock nets keep the default rule, so that the router has room among the
+registers, where 97% of the clock wire lies. The nets that ECO 2 and this
+release reroute are of that kind and keep the default rule.
+
+15.3 Memory clock gates
+-----------------------
+
+Each memory wrapper (``sram_256x128``, ``sram_256x64`` and ``sram_128x64``)
+drives its macro's clock from a clock gate (``u_clock_gate``, the
+``clock_gate`` cell of the other gates), whose enable is the macro's chip
+enable, ``(read_enable | write_enable) & ~scan_en``, and whose test enable is
+``scan_en``. The gate passes a rising edge in exactly the cycles in which
+the macro is enabled. A macro changes its contents and its read data only
+on an enabled edge, so every port acts in the cycle that it did before. In
+scan shift the test enable holds the gate open while the chip enable holds
+the macro idle. The patch (``eco/lp_rtl.patch``) applies to ECO 1's sources.
+
+The enable is a register output through the wrapper's gates, so it has the
+whole cycle to set up at the gate, which opens on the falling edge before
+the edge that it passes. It must hold past the rising edge at the gate.
+
+15.4 Layout
+-----------
+
+The eight memory clock buffers of release 1.2 are replaced by the gates,
+as an ECO on release 1.2's routed block (``flow/lp.tcl``, ``make lp``). The
+figures below come from the timer on release 1.2's extracted wires with the
+gates in place of the buffers.
+
+1. Size. ICGx4 drives a memory clock pin (25 fF) in about the time that
+   BUFx12f does. ICGx2 left the far memories' pins at 351 ps at SS.
+2. Branch. The buffers of ``u_orig_ram_0``, ``u_orig_ram_1`` and
+   ``u_dsy_ram_0`` hang on ``clknet_leaf_33_clk``, whose far end reaches
+   them at 248 to 255 ps at SS, 35 to 40 ps after the branch nets around
+   them. With gates on that net the three pins arrive at 321 to 326 ps, for
+   87 ps of skew. Their gates hang instead on the nearest branch net that
+   feeds leaf buffers (``clknet_5_6__f_clk``, ``clknet_5_12__f_clk`` and
+   ``clknet_5_2__f_clk``), which puts the pins at 253 to 258 ps, inside the
+   registers' span. The other five gates keep their buffers' branch nets.
+3. Footprint and fill. ICGx4 is 1.134 um wide, against 0.972 um for
+   BUFx12f and 0.378 um for BUFx4, so each gate takes its buffer's place
+   where fill alone lies beside it, and else moves to the nearest gap, with
+   every other cell locked. The fill under a gate is removed and its gap
+   takes new fill after routing.
+4. Nets. The memory clock, chip enable and branch nets of each gate and the
+   scan enable net of the nearest existing gate, 28 nets, lose their wires
+   and are routed again on M2 to M7.
+5. Targets. Eight cells are added and eight removed, no other cell moves,
+   and at most 100 nets are rerouted: the 28 of item 4 and room for
+   neighbouring wires that the detailed router rips up, as in ECO 1. The
+   memories' clock pins change their driver, so the frozen check names the
+   eight macros beside the buffers and gates. The column places the same
+   blocks, so its goals are no cell moved or added and no net rerouted.
+   These bounds and the power goals stand in the sign-off configurations
+   of both levels, every limit of release 1.0 holds, and the abstract (LEF)
+   stays as release 1.2's.
