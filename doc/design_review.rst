@@ -221,7 +221,10 @@ and from the work on the ECO's testbench (E4).
      - Low
      - Behaviour of both releases. The interface now gives the condition
        under which the copy completes; the defaults follow either way.
-     - a bench of the review, outside the repository; no testbench run
+     - copy reset probe (tests/copy_reset_probe): 40,000 falls at every
+       stage of a copy on ECO 1's and release 1.3's sources, none failing
+       (14,520 dropped, 25,480 completed, each as the interface predicts),
+       and four mutants of the crossing, each failing; no testbench run
    * - E3
      - A ``JOB_COUNT`` read whose data phase is under way when ``hresetn``
        falls returns the count from before the reset with OKAY, while the
@@ -243,3 +246,207 @@ and from the work on the ECO's testbench (E4).
      - The specification and the integration notes put such a fall outside
        the specification. The sign-off timing does not time the clear arc.
      - run 15 (timer session), none in simulation
+
+5. Review of the power plan
+===========================
+
+The plan of release 1.3 (specification, section 15) was reviewed before
+the RTL or the layout changed, by a reviewer who had the statement of work,
+the specification and the plan alone. The cases asked for were worked
+through it: a clock gate in scan shift and at capture, the gate's enable
+path at SS and its hold at FF, a reset of either domain in mid-job, a job
+that arrives while a memory is gated, and the skew of the gated branches.
+Each finding below gives the case, its severity, the fix (in the
+specification where the text was short) and the check or run that covers
+it. Findings of severity Note confirm that a case works as planned and name
+what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Scan shift: ``scan_en`` high holds the gate open (test enable) and
+       the chip enable low, so every macro is clocked in shift but neither
+       reads nor writes, and its outputs keep their value. The memories
+       then draw their clock-pin power in shift, about 2.15 mW in all at
+       the shift clock of 100 MHz, which no limit bounds.
+     - Note
+     - None needed. Tying the test enable low would save that power but
+       leave the macros unclocked in shift, which no test needs either;
+       the plan keeps the gates open, as the other gates of the block are.
+     - scan shift check (own checks, four-state and two-state), sign-off
+       items ``structure`` and ``slack`` in mode ``shift``
+   * - P2
+     - Capture: the macros are not on a chain and their read data is
+       unknown to a pattern after shift, so every register that captures
+       from a memory output captures an unknown. Section 9.4 did not say
+       so.
+     - Low
+     - Section 9.4 now says that the macros are black boxes to test, that
+       their outputs are unknown at capture and are masked, and that the
+       memory clock gates open in shift.
+     - specification, section 9.4 (text); no ATPG run
+   * - P3
+     - The 16 new gate inputs in mode ``shift``: ``scan_en`` high makes
+       the chip enable 0 and the test enable 1, so both pins are constant
+       and no gating check exists in shift; a transition of ``scan_en``
+       itself is timed in neither mode. The plan gave no cell budget for
+       hold buffers on these inputs.
+     - Low
+     - The gates' enables are timed in mode ``func`` only, which the
+       gate-path check now states and checks (the test enable must carry
+       no timed path there). No hold buffer was needed (hold slack of
+       130.7 ps or more at FF, run 22).
+     - sign-off item ``slack`` in both modes, gate-path check
+       (``make lp_gate_paths``), run 22
+   * - P4
+     - A macro access at edge k+1 needs its chip enable high before edge
+       k+1 and the gate passes exactly that edge, as release 1.2's macro
+       took it: the gated edge is the same edge. Retiming the enable
+       register across the gate would move it.
+     - Note
+     - Synthesis keeps registers as written (the script's register
+       policy), and the frozen synthesis script is unchanged.
+     - equivalence items of sign-off (netlist against RTL), bench
+   * - P5
+     - The plan gave the enable a whole cycle to set up but showed no
+       slack for the eight gates at SS.
+     - Medium
+     - Section 15.5 gives the enable setup slack of each gate at SS
+       (255.6 to 570.3 ps) and its hold at FF (130.7 to 253.9 ps), each
+       from a register through the wrapper's logic.
+     - gate-path check (``make lp_gate_paths``), sign-off item ``slack``,
+       run 22
+   * - P6
+     - Is the enable a register's output alone? It passes through the
+       wrapper's gates, and the registers behind it clear asynchronously
+       on ``rst_n``, so the enable can change at any time in a reset. The
+       gate's latch is open only while the clock is low, so a change while
+       the clock is high waits for the next low phase, and a change while
+       it is low only decides whether the next edge passes: no shortened
+       pulse reaches a macro.
+     - Low
+     - None in the RTL. Section 15.3 now says why the gate gives no runt
+       pulse.
+     - bench runs ``rst_copy_pulse`` and the reset probes (RTL, no delays);
+       no timed simulation
+   * - P7
+     - Hold of the enable at FF: the enable is launched by the same edge
+       that the gate must pass unchanged; the latch closes at the rising
+       edge, so the enable must hold past it.
+     - Note
+     - None needed.
+     - gate-path check at FF (130.7 ps or more), sign-off item ``slack``
+   * - P8
+     - ``rst_n`` in mid-job: the read and write enables fall with the
+       reset, the gates close at the next low phase, and the memories keep
+       their contents; the first job after the reset reads only what it
+       wrote itself.
+     - Note
+     - None needed.
+     - bench runs ``rst_compute`` and ``rst_copy_pulse`` on release 1.3's
+       RTL
+   * - P9
+     - ``hresetn`` in mid-job: the memories sit in the ``clk`` domain and
+       their enables do not see the fabric reset; jobs go on with the copy
+       in effect.
+     - Note
+     - None needed.
+     - bench runs ``rst_fabric`` and ``write_fabric_reset`` on release
+       1.3's RTL, copy reset probe on its sources (40,000 trials, none
+       failing)
+   * - P10
+     - A job that arrives while a memory is gated: the unit that writes a
+       beat raises the write enable in the cycle before the edge that
+       writes it, so the gate opens for that edge; nothing is lost.
+     - Note
+     - None needed.
+     - bench (every case, with ``job_cycles_16x16`` unchanged), coverage
+       and mutants of the sign-off command on release 1.3's RTL
+   * - P11
+     - Read data while gated: a macro holds its read data between
+       accesses in its model and in its view, and the wrappers' read
+       registers take it only in the cycle after a read.
+     - Note
+     - None needed.
+     - bench, equivalence items
+   * - P12
+     - The plan's clock figures stopped at the memory pins and did not
+       give the gates' own clock arrivals, which are earlier by the gate's
+       delay (ICGx4 is 20 to 25 ps slower than BUFx12f).
+     - Medium
+     - Section 15.5 gives each gate's clock arrival and its memory
+       pin's at SS, TT and FF.
+     - clock tree check (its notes name each gate), run 22
+   * - P13
+     - Counted as sinks, the gates' clock pins widen the span: they arrive
+       at 213.9 to 221.7 ps at SS, earlier than any register (238.5 ps).
+     - Medium
+     - The clock tree check counts the clock pin of every gate that drives
+       sinks directly as a sink (the eight memory gates); a gate that
+       drives buffers or gates is a tree cell, as the 122 gates of earlier
+       releases are, and their pins are reported. Skew is then 79.0 ps at
+       SS (limit 80), 56.9 at TT and 45.7 at FF. The margin at SS is 1.0
+       ps: the latest sink is ``u_nbr_line_ram_0``'s clock pin (293.0 ps),
+       whose gate found no gap nearer than 32.4 um to its buffer's place.
+     - clock tree check, run 22; the thin margin is listed in the README
+   * - P14
+     - Moving three gates off ``clknet_leaf_33_clk`` changes that net's
+       load; its wire must be routed again.
+     - Low
+     - It is: the net is among the 28 whose wires the layout stage
+       destroys and routes again.
+     - layout stage report (``reports/lp.txt``), sign-off items ``slack``
+       and ``drc``
+   * - P15
+     - The block's timing views carry clock arrivals that the gates
+       change, so the views must be written again, one corner a session,
+       and compared with release 1.2's.
+     - Medium
+     - The views are written again from the new layout, each corner in a
+       session of its own, and compared with release 1.2's.
+     - view-slack and flat-timing checks, view comparison
+       (``make lp_view_changes``), run 22
+   * - P16
+     - The claim that every port acts in the same cycle needs a
+       simulation, not an argument.
+     - Low
+     - The bench runs on release 1.3's RTL in sign-off and in CI.
+     - sign-off item ``bench`` on ``tumut_cmd_lp``, CI; gate-level
+       simulation was not run
+   * - P17
+     - Sections 9.4 and 11 did not mention the memory clock gates.
+     - Low
+     - Both sections now do: 9.4 their test enable, 11 the sinks that the
+       clock tree limits count.
+     - specification, sections 9.4 and 11 (text)
+   * - P18
+     - A glitch on the enable while the clock is high: the latch holds, so
+       none passes.
+     - Note
+     - None needed.
+     - as P6
+   * - P19
+     - The plan's arithmetic: the memory clock pins were given as 22.60 mW
+       while 8 x 2.69 mW is 21.52 mW, and the units sum to 65.34 mW, not
+       65.71.
+     - Low
+     - Section 15.1 now says that the memory rows also hold the macros'
+       other pins and leakage, beside the clock pins' 21.52 mW, and that
+       the unit table leaves out the cells that feed no register or
+       memory.
+     - power breakdown script (``make lp_power``), run 22
+   * - P20
+     - The saving rests on the memories' abstract views, whose clock-pin
+       energy has no condition on the chip enable; a real memory may draw
+       less when idle, and the saving would be smaller.
+     - Medium
+     - Section 15 now marks the memory figures as estimates from the
+       abstract views.
+     - none; no memory's own view was available

@@ -633,6 +633,13 @@ sets, the SATD row buffers and the predictor lanes, with their test enable on
 test mode the reset synchronizers hold both domains out of reset, and the
 shift mode holds the reset pins inactive.
 
+From release 1.3 each memory's clock passes its own clock gate (section
+15.3), whose test enable is ``scan_en``: in shift the gate is open and the
+chip enable low, so the macro is clocked but neither reads nor writes. The
+macros are on no chain and are black boxes to test: their read data is
+unknown to a pattern, so the registers that capture from a memory output
+capture an unknown, which a pattern must mask.
+
 10. Floorplan
 =============
 
@@ -750,6 +757,12 @@ Clock       Insertion delay   Skew
 ``clk``     at most 350 ps    at most 80 ps
 ``hclk``    at most 350 ps    at most 80 ps
 ==========  ================  ===============
+
+Insertion and skew count every sink of a tree: the clock pins of the
+registers and the memories, the output ports that a tree drives, and the
+clock pin of each clock gate that drives sinks directly (from release 1.3,
+the eight memory clock gates). A clock gate that drives buffers or further
+gates is a cell of the tree, as a buffer is, and the sinks behind it count.
 
 12. Timing budgets
 ==================
@@ -1040,6 +1053,14 @@ the macro idle. The patch (``eco/lp_rtl.patch``) applies to ECO 1's sources.
 The enable is a register output through the wrapper's gates, so it has the
 whole cycle to set up at the gate, which opens on the falling edge before
 the edge that it passes. It must hold past the rising edge at the gate.
+The gate's latch is transparent only while the clock is low: an enable
+that changes while the clock is high, as in an asynchronous ``rst_n``
+clear of its registers, waits for the next low phase, and one that changes
+while the clock is low only decides whether the next rising edge passes.
+No shortened pulse reaches a macro. The enables are timed in mode
+``func``; in mode ``shift`` ``scan_en`` holds the chip enable at 0 and the
+test enable at 1, so neither pin of a gate changes and no gating check
+exists.
 
 15.4 Layout
 -----------
