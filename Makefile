@@ -201,27 +201,45 @@ drc_coverage:
 # ----------------------------------------------------------------------------
 
 HANDOFF     := build/handoff
+HANDOFF_1_2 := build/handoff_1.2
 HANDOFF_1_1 := build/handoff_1.1
 HANDOFF_1_0 := build/handoff_1.0
 
-.PHONY: handoff handoff_1.1 handoff_1.0
+.PHONY: handoff handoff_1.2 handoff_1.1 handoff_1.0
 
-# Release 1.2: the ECO 2 block and its column
-handoff: eco2_gds eco2_views eco2_column
+# Release 1.3: the gated block and its column
+handoff: lp_gds lp_views lp_column
 	@mkdir -p $(HANDOFF)
 	for mode in func shift; do \
-	    env BUILD_DIR=$(ECO2_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	    env BUILD_DIR=$(LP_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	        > $(LP_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(LP_LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	env BUILD_DIR=$(LP_COLUMN_BUILD) BLOCK_LEF=$(LP_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	    > $(LP_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(LP_COLUMN_LOGS)/netlist.log; exit 1; }
+	python3 scripts/handoff.py $(HANDOFF) \
+	    $(LP_BUILD)/final.gds=$(BLOCK).gds $(LP_BLOCK_LEF) \
+	    $(LP_BUILD)/$(BLOCK)_SS.lib $(LP_BUILD)/$(BLOCK)_TT.lib $(LP_BUILD)/$(BLOCK)_FF.lib \
+	    $(LP_BUILD)/final.v=$(BLOCK).v $(LP_BUILD)/$(BLOCK).spef \
+	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(LP_BUILD)/$(BLOCK)_SS_arrival.tcl $(LP_BUILD)/$(BLOCK)_TT_arrival.tcl $(LP_BUILD)/$(BLOCK)_FF_arrival.tcl \
+	    $(LP_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+
+# Release 1.2: the ECO 2 block and its column
+handoff_1.2: eco2_gds eco2_views eco2_column
+	@mkdir -p $(HANDOFF_1_2)
+	for mode in func shift; do \
+	    env BUILD_DIR=$(ECO2_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF_1_2)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
 	        > $(ECO2_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(ECO2_LOGS)/handoff_$$mode.log; exit 1; }; \
 	done
-	env BUILD_DIR=$(ECO2_COLUMN_BUILD) BLOCK_LEF=$(ECO2_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	env BUILD_DIR=$(ECO2_COLUMN_BUILD) BLOCK_LEF=$(ECO2_BLOCK_LEF) NETLIST_OUT=$(HANDOFF_1_2)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
 	    > $(ECO2_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO2_COLUMN_LOGS)/netlist.log; exit 1; }
-	python3 scripts/handoff.py $(HANDOFF) \
+	python3 scripts/handoff.py $(HANDOFF_1_2) \
 	    $(ECO2_BUILD)/final.gds=$(BLOCK).gds $(ECO2_BLOCK_LEF) \
 	    $(ECO2_BUILD)/$(BLOCK)_SS.lib $(ECO2_BUILD)/$(BLOCK)_TT.lib $(ECO2_BUILD)/$(BLOCK)_FF.lib \
 	    $(ECO2_BUILD)/final.v=$(BLOCK).v $(ECO2_BUILD)/$(BLOCK).spef \
-	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(HANDOFF_1_2)/$(BLOCK)_func.sdc $(HANDOFF_1_2)/$(BLOCK)_shift.sdc \
 	    $(ECO2_BUILD)/$(BLOCK)_SS_arrival.tcl $(ECO2_BUILD)/$(BLOCK)_TT_arrival.tcl $(ECO2_BUILD)/$(BLOCK)_FF_arrival.tcl \
-	    $(ECO2_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+	    $(ECO2_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF_1_2)/$(COLUMN).v
 
 # Release 1.1: the ECO 1 block and its column
 handoff_1.1: eco_gds eco_views eco_column
@@ -561,6 +579,182 @@ eco2_view_changes:
 eco2_lef_check:
 	cmp $(ECO_BLOCK_LEF) $(ECO2_BLOCK_LEF) && echo "PASS eco2_lef_check: $(ECO2_BLOCK_LEF) equals $(ECO_BLOCK_LEF)"
 
+# ============================================================================
+# Power recovery: memory clock gates in release 1.2's routed block (release 1.3)
+# ============================================================================
+# The memory wrappers gate their macro's clock with the chip enable. The RTL
+# is ECO 1's with one more patch; the layout is ECO 2's with the eight memory
+# clock buffers replaced by the gates, and every view of the block and its
+# column is rebuilt by the frozen scripts.
+
+LP_SRC            := build/lp
+LP_PATCHES        := $(ECO_PATCHES) eco/lp_rtl.patch
+LP_BUILD          := build/$(BLOCK)_lp
+LP_LOGS           := $(LP_BUILD)/logs
+LP_ENV            := env BUILD_DIR=$(LP_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
+LP_COLUMN_BUILD   := build/$(COLUMN)_lp
+LP_COLUMN_LOGS    := $(LP_COLUMN_BUILD)/logs
+LP_BLOCK_LEF      := $(LP_BUILD)/$(BLOCK).lef
+
+.PHONY: lp lp_sources lp_synth lp_route lp_final lp_gds lp_views lp_column lp_column_start
+
+# The release's block and column
+lp: lp_gds lp_views lp_column lp_column_start
+
+lp_sources:
+	$(STAGE) $(LP_SRC)/stamp --in $(LP_PATCHES) $(ECO_ORIGINALS) scripts/eco_sources.sh \
+	    --out $(LP_SRC)/rtl/files.f $(LP_SRC)/tb/tumut_cmd_tb.sv -- \
+	    scripts/eco_sources.sh $(LP_SRC) $(LP_PATCHES)
+
+# The frozen synthesis script on the patched copy: the netlist that
+# equivalence compares the layout with
+lp_synth: lp_sources
+	@mkdir -p $(LP_LOGS) $(LP_BUILD)
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(LP_BUILD)/files.f
+	$(STAGE) $(LP_BUILD)/stamps/synth --in $(LP_BUILD)/files.f $(shell sed -n 's|^rtl/|$(LP_SRC)/rtl/|p' rtl/files.f) \
+	    $(SDC) tools/synth.tcl tools/tools.mk \
+	    --out $(LP_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE) $(BLOCK) $(LP_BUILD)/files.f $(SDC) $(LP_BUILD)/synth.v $(LP_BUILD)/reports/synth $(THREADS) \
+	        > $(LP_LOGS)/synth.log 2>&1 || (tail -40 $(LP_LOGS)/synth.log; exit 1)'
+
+# The clock gates on ECO 2's routed database
+lp_route: lp_synth eco2
+	$(STAGE) $(LP_BUILD)/stamps/route --in $(ECO2_BUILD)/route.odb $(SDC) flow/platform.tcl flow/lp.tcl \
+	    --out $(LP_BUILD)/route.odb -- \
+	    sh -c '$(LP_ENV) ECO_START=$(ECO2_BUILD)/route.odb $(LAYOUT) flow/lp.tcl \
+	        > $(LP_LOGS)/lp.log 2>&1 || (tail -40 $(LP_LOGS)/lp.log; exit 1)'
+
+lp_final: lp_route
+	$(STAGE) $(LP_BUILD)/stamps/final --in $(LP_BUILD)/route.odb $(SDC) flow/platform.tcl flow/finish.tcl \
+	    --out $(LP_BUILD)/final.def $(LP_BUILD)/final.v $(LP_BLOCK_LEF) $(LP_BUILD)/tumut_cmd.spef -- \
+	    sh -c '$(LP_ENV) $(LAYOUT) flow/finish.tcl > $(LP_LOGS)/final.log 2>&1 || (tail -40 $(LP_LOGS)/final.log; exit 1)'
+
+lp_gds: lp_final
+	$(STAGE) $(LP_BUILD)/stamps/gds --in $(LP_BUILD)/final.def flow/gds.py --out $(LP_BUILD)/final.gds -- \
+	    klayout -zz -r flow/gds.py -rd def_file=$(LP_BUILD)/final.def -rd gds_file=$(LP_BUILD)/final.gds \
+	    -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+lp_views: lp_final
+	for corner in slow typical fast; do \
+	    tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+	    $(STAGE) $(LP_BUILD)/stamps/view_$$corner --in $(LP_BUILD)/route.odb $(LP_BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
+	        --out $(LP_BUILD)/tumut_cmd_$$tag.lib $(LP_BUILD)/tumut_cmd_$${tag}_arrival.tcl -- \
+	        sh -c "env BUILD_DIR=$(LP_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LP_LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
+# The column of four gated blocks, by the frozen column scripts
+lp_column: lp_sources lp_gds lp_final
+	@mkdir -p $(LP_COLUMN_LOGS) $(LP_COLUMN_BUILD)
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(LP_COLUMN_BUILD)/files.f
+	$(STAGE) $(LP_COLUMN_BUILD)/stamps/synth --in $(LP_COLUMN_BUILD)/files.f $(LP_SRC)/rtl/tumut_column.sv \
+	    $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk --out $(LP_COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(LP_COLUMN_BUILD)/files.f $(LP_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
+	        $(LP_COLUMN_BUILD)/synth.v $(LP_COLUMN_BUILD)/reports/synth $(THREADS) > $(LP_COLUMN_LOGS)/synth.log 2>&1 \
+	        || (tail -40 $(LP_COLUMN_LOGS)/synth.log; exit 1)'
+	$(STAGE) $(LP_COLUMN_BUILD)/stamps/layout --in $(LP_COLUMN_BUILD)/synth.v $(LP_BLOCK_LEF) flow/column.tcl \
+	    --out $(LP_COLUMN_BUILD)/final.def $(LP_COLUMN_BUILD)/final.odb -- \
+	    sh -c 'env BUILD_DIR=$(LP_COLUMN_BUILD) BLOCK_LEF=$(LP_BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(LP_COLUMN_LOGS)/layout.log 2>&1 \
+	        || (tail -40 $(LP_COLUMN_LOGS)/layout.log; exit 1)'
+	$(STAGE) $(LP_COLUMN_BUILD)/stamps/gds --in $(LP_COLUMN_BUILD)/final.def $(LP_BLOCK_LEF) $(LP_BUILD)/final.gds flow/column_gds.py \
+	    --out $(LP_COLUMN_BUILD)/final.gds -- \
+	    klayout -zz -r flow/column_gds.py -rd def_file=$(LP_COLUMN_BUILD)/final.def -rd gds_file=$(LP_COLUMN_BUILD)/final.gds \
+	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(LP_BLOCK_LEF)" \
+	    -rd block_gds=$(LP_BUILD)/final.gds -rd block=$(BLOCK)
+	python3 scripts/bump_sources.py $(LP_COLUMN_BUILD)/final.def --check signoff/$(COLUMN)_lp.toml
+	python3 scripts/check_column_pins.py $(LP_COLUMN_BUILD)/final.def $(LP_BUILD)/final.def
+
+# Release 1.2's column layout as the start of this column's frozen check,
+# written as eco_column_start writes release 1.0's
+lp_column_start: eco2_column
+	@mkdir -p $(LP_COLUMN_LOGS)
+	$(STAGE) $(LP_COLUMN_BUILD)/stamps/frozen_start --in $(ECO2_COLUMN_BUILD)/final.def $(ECO2_BLOCK_LEF) flow/frozen_start.tcl \
+	    --out $(LP_COLUMN_BUILD)/frozen_start.odb -- \
+	    sh -c 'env TECH_LEF=$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(ECO2_BLOCK_LEF) START_DEF=$(ECO2_COLUMN_BUILD)/final.def \
+	        START_ODB=$(LP_COLUMN_BUILD)/frozen_start.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/frozen_start.tcl \
+	        > $(LP_COLUMN_LOGS)/frozen_start.log 2>&1 || (tail -40 $(LP_COLUMN_LOGS)/frozen_start.log; exit 1)'
+
+# Own checks of the release: the same scripts on its folders. The floorplan
+# is release 1.0's, which every release keeps.
+LP_CHECK_ARGS := CHECK_BLOCK=$(LP_BUILD) CHECK_COLUMN=$(LP_COLUMN_BUILD) CHECKS=build/checks_lp \
+                 CHECK_FLOORPLAN=$(BUILD)/floorplan.def
+
+.PHONY: lp_checks lp_floorplan_check lp_column_feedthrough lp_xcheck lp_reset_path lp_memory_paths lp_drc_squares \
+        lp_lef_check lp_view_changes lp_power lp_gate_paths
+
+lp_checks:
+	$(MAKE) --no-print-directory checks $(LP_CHECK_ARGS)
+
+lp_floorplan_check:
+	python3 scripts/check_floorplan.py --def $(LP_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
+
+lp_column_feedthrough:
+	env COLUMN_NETLIST=$(LP_COLUMN_BUILD)/synth.v \
+	    BLOCK_LIBS="$(LP_BUILD)/$(BLOCK)_SS.lib $(LP_BUILD)/$(BLOCK)_TT.lib $(LP_BUILD)/$(BLOCK)_FF.lib" \
+	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+lp_xcheck: lp_sources
+	@mkdir -p $(LP_BUILD)
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(LP_BUILD)/files.f
+	$(MAKE) -C tests/xcheck FILES=$(LP_BUILD)/files.f
+
+# hresetn to the response pins through the clear arcs, as eco_reset_path
+lp_reset_path:
+	@mkdir -p build/checks_lp
+	@$(LP_ENV) $(LAYOUT) scripts/reset_response_path.tcl > build/checks_lp/reset_response_path.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks_lp/reset_response_path.log; \
+	[ $$status -eq 0 ] && [ $$(grep -c '^PASS' build/checks_lp/reset_response_path.log) -eq 4 ] \
+	    || { echo "FAIL reset_response_path: exit $$status, see build/checks_lp/reset_response_path.log"; exit 1; }
+
+# Paths into and out of the memories, release 1.2's block against this one:
+# setup at SS, hold at FF, in both modes
+lp_memory_paths:
+	@mkdir -p build/checks_lp
+	@failed=0; for build in $(ECO2_BUILD) $(LP_BUILD); do for corner in SS FF; do for mode in func shift; do \
+	    log=build/checks_lp/memory_paths_$$(basename $$build)_$${corner}_$$mode.log; \
+	    env CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_LAYOUT=$$build/route.odb CHECK_SPEF=$$build/tumut_cmd.spef \
+	        $(LAYOUT) scripts/memory_paths.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|memory_paths)' $$log | sed "s|^|$$(basename $$build) |"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL memory_paths $$build $$corner $$mode: see $$log"; failed=1; fi; \
+	done; done; done; exit $$failed
+
+# Enable paths of the memory clock gates: setup at SS, hold at FF, mode func
+lp_gate_paths:
+	@mkdir -p build/checks_lp
+	@failed=0; for corner in SS FF; do \
+	    log=build/checks_lp/gate_paths_$$corner.log; \
+	    env CHECK_CORNER=$$corner SIGNOFF_MODE=func CHECK_LAYOUT=$(GATE_PATHS_BUILD)/route.odb \
+	        CHECK_SPEF=$(GATE_PATHS_BUILD)/tumut_cmd.spef $(LAYOUT) scripts/gate_paths.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS' $$log) -ne 8 ]; then echo "FAIL gate_paths $$corner: see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+GATE_PATHS_BUILD = $(LP_BUILD)
+
+# The DRC grid squares that the gates changed against release 1.2's block,
+# and whether this block's sign-off run and seeds judged every one
+lp_drc_squares:
+	@mkdir -p build/checks_lp
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(LP_BUILD)/final.def build/signoff/$(BLOCK)_lp \
+	    $$(ls -dv build/drc/$(BLOCK)_lp_seed* 2>/dev/null | grep -v '\.log$$') --lef $(MEMORY_LEFS) > build/checks_lp/drc_coverage.txt
+	cat build/checks_lp/drc_coverage.txt
+	$${PYTHON_EXE:-python3} scripts/eco_squares.py $(ECO2_BUILD)/final.def $(LP_BUILD)/final.def --lef $(CELL_LEFS) \
+	    --coverage build/checks_lp/drc_coverage.txt
+
+# The block's abstract stays as release 1.2 gave it
+lp_lef_check:
+	cmp $(ECO2_BLOCK_LEF) $(LP_BLOCK_LEF) && echo "PASS lp_lef_check: $(LP_BLOCK_LEF) equals $(ECO2_BLOCK_LEF)"
+
+# Power of the release's sign-off run by unit, kind and clock gate; the run
+# must be whole, so that its activity and instance table are there
+lp_power:
+	python3 scripts/power_breakdown.py build/signoff/$(BLOCK)_lp $(LP_BUILD)/final.v
+
+# What changed in the timing views against release 1.2's (report only)
+lp_view_changes: eco2_views lp_views
+	@for corner in SS TT FF; do \
+	    python3 scripts/lib_compare.py $(ECO2_BUILD)/$(BLOCK)_$$corner.lib $(LP_BUILD)/$(BLOCK)_$$corner.lib || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -571,10 +765,13 @@ include scripts/checks.mk
 # Sign-off of both levels from a clean build
 # ============================================================================
 
-.PHONY: signoff signoff_1.1 signoff_1.0
+.PHONY: signoff signoff_1.2 signoff_1.1 signoff_1.0
 
-# Release 1.2 by default; the earlier releases keep their own targets
+# Release 1.3 by default; the earlier releases keep their own targets
 signoff:
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.3
+
+signoff_1.2:
 	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.2
 
 signoff_1.1:

@@ -54,6 +54,19 @@ unset_timing_derate
 # every other pin on a clock net is a sink. The timer's own list of clock pins
 # is held against this one, so that a pin it leaves out (a missing clock pin
 # in a Liberty view, an arc disabled in the constraints) fails the check.
+proc drives_tree_cell {cell} {
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_cell [get_cells -of_objects $load]
+            if {[get_property $load_cell is_buffer] || [get_property $load_cell is_inverter] \
+                    || [get_property $load_cell is_clock_gate]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc tree_sinks {clock} {
     set sinks {}
     set nets [get_nets -of_objects [get_property [get_clocks $clock] sources]]
@@ -64,6 +77,13 @@ proc tree_sinks {clock} {
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter] \
                     || [get_property $cell is_clock_gate]} {
                 lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                if {[get_property $cell is_clock_gate]} {
+                    if {[drives_tree_cell $cell]} {
+                        lappend ::branch_gate_pins [get_full_name $pin]
+                    } else {
+                        lappend ::gate_pins [get_full_name $pin]
+                    }
+                }
             } else {
                 lappend sinks [get_full_name $pin]
             }
@@ -94,7 +114,11 @@ foreach clock {clk hclk} {
         lappend timed [get_full_name $pin]
     }
     set timed [lsort -unique $timed]
+    set ::gate_pins {}
+    set ::branch_gate_pins {}
     set sinks [tree_sinks $clock]
+    set gates [lsort -unique $::gate_pins]
+    set branch_gates [lsort -unique $::branch_gate_pins]
 
     set untimed {}
     foreach name $sinks {
@@ -117,14 +141,19 @@ foreach clock {clk hclk} {
         set failed 1
     }
 
-    # The rising edge is read at every sink
+    # The rising edge is read at every sink. A clock gate's clock pin counts
+    # as a sink too, beside the pins behind the gate: it ends the gating
+    # check, so the same bounds hold for it.
     set latest   -1e9
     set earliest  1e9
     set unread   {}
     set memories 0
     set registers_latest   -1e9
     set registers_earliest  1e9
-    foreach name $sinks {
+    set gates_latest   -1e9
+    set gates_earliest  1e9
+    set gate_notes {}
+    foreach name [concat $sinks $gates] {
         set pin [get_pins -quiet $name]
         set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -140,7 +169,21 @@ foreach clock {clk hclk} {
             set earliest_pin $name
         }
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        if {[lsearch -sorted -exact $gates $name] >= 0} {
+            set gates_latest   [expr {max($gates_latest, $arrival)}]
+            set gates_earliest [expr {min($gates_earliest, $arrival)}]
+            # A gate that clocks a memory is named with the memory pins behind it
+            set behind {}
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[get_property $load_cell is_macro] || [get_property $load_cell is_memory]} {
+                    lappend behind [format "%s %.1f ps" [get_full_name $load] [get_property $load arrival_max_rise]]
+                }
+            }
+            if {[llength $behind] > 0} {
+                lappend gate_notes [format "%s %.1f ps, drives %s" $name $arrival [join $behind ", "]]
+            }
+        } elseif {[get_property $cell is_macro] || [get_property $cell is_memory]} {
             incr memories
         } else {
             set registers_latest   [expr {max($registers_latest, $arrival)}]
@@ -159,7 +202,7 @@ foreach clock {clk hclk} {
 
     # A sink that was not read leaves the figures short, so they cannot pass
     set complete [expr {[llength $unread] == 0 && [llength $untimed] == 0 && [llength $off_tree] == 0}]
-    set judged [expr {[llength $sinks] - [llength $unread]}]
+    set judged [expr {[llength $sinks] + [llength $gates] - [llength $unread]}]
     set skew [expr {$latest - $earliest}]
 
     set verdict [expr {$complete && $latest <= $insertion_limit ? "PASS" : "FAIL"}]
@@ -173,6 +216,22 @@ foreach clock {clk hclk} {
     set failed [expr {$failed || $verdict eq "FAIL"}]
     incr verdicts 2
 
+    if {[llength $branch_gates] > 0} {
+        set branch_arrivals {}
+        foreach name $branch_gates {
+            lappend branch_arrivals [get_property [get_pins $name] arrival_max_rise]
+        }
+        set branch_arrivals [lsort -real $branch_arrivals]
+        puts [format "note: clock_tree %s %s: %d clock gates drive buffers or gates and count as tree cells, their clock pins at %.1f to %.1f ps" \
+            $check_corner $clock [llength $branch_gates] [lindex $branch_arrivals 0] [lindex $branch_arrivals end]]
+    }
+    if {[llength $gates] > 0} {
+        puts [format "note: clock_tree %s %s: %d of the sinks are clock gates' clock pins, spanning %.1f to %.1f ps" \
+            $check_corner $clock [llength $gates] $gates_earliest $gates_latest]
+    }
+    foreach note $gate_notes {
+        puts "note: clock_tree $check_corner $clock: memory clock gate $note"
+    }
     if {$memories > 0} {
         puts [format "note: clock_tree %s %s: %d of the sinks are memory clock pins, the registers alone span %.1f to %.1f ps (%.1f ps)" \
             $check_corner $clock $memories $registers_earliest $registers_latest [expr {$registers_latest - $registers_earliest}]]
