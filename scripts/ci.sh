@@ -11,8 +11,8 @@ THREADS=${THREADS:-4}
 BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
-# Sign-off groups run from the sources. The ECO block, the design under
-# change, carries coverage and mutants as well. Release 1.0's RTL is frozen,
+# Sign-off groups run from the sources. The ECO blocks, the designs under
+# change, carry coverage and mutants as well. Release 1.0's RTL is frozen,
 # so its block and column run the bench alone.
 SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
 ECO_GROUPS=${ECO_GROUPS:-lock,design,bench,coverage,mutants}
@@ -66,6 +66,14 @@ step "ECO counterexamples" make eco_counterexamples
 step "ECO synthesis" make THREADS="$THREADS" eco_synth
 step "signoff ECO early" signoff run signoff/${BLOCK}_eco1.toml --early build/${BLOCK}_eco1/synth.v -j "$THREADS" \
     --out $SIGNOFF_OUT/${BLOCK}_eco1.early
+
+# The gated memories' copy of the sources, the RTL of the current release
+step "gated sources" make lp_sources
+step "signoff ${BLOCK}_lp" signoff run signoff/${BLOCK}_lp.toml --only "$ECO_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_lp
+step "gated synthesis" make THREADS="$THREADS" lp_synth
+step "signoff gated early" signoff run signoff/${BLOCK}_lp.toml --early build/${BLOCK}_lp/synth.v -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_lp.early
 
 # ----------------------------------------------------------------------------
 # Layout through placement, in a build folder of its own

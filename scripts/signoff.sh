@@ -2,19 +2,20 @@
 # ============================================================================
 # signoff.sh : rebuild a release's layouts and sign off its two levels
 # ============================================================================
-# Usage: scripts/signoff.sh [RELEASE]    RELEASE is 1.2 (the default), 1.1 or 1.0
+# Usage: scripts/signoff.sh [RELEASE]    RELEASE is 1.3 (the default), 1.2, 1.1 or 1.0
 #
 # Builds the chain of layouts that the release stands on (release 1.0's
-# block and column, then ECO 1 on that block, then ECO 2 on ECO 1's, each
-# with its column), signs off the release's block and then its column with
-# the sign-off command, and runs the release's own checks. Every step runs
+# block and column, then ECO 1 on that block, ECO 2 on ECO 1's and the
+# memory clock gates on ECO 2's, each with its column), signs off the
+# release's block and then its column with the sign-off command, and runs
+# the release's own checks. Every step runs
 # even after a failure, so that one miss does not hide the others; the
 # script fails if any step failed.
 
 set -u
 cd "$(dirname "$0")/.."
 
-release=${1:-1.2}
+release=${1:-1.3}
 threads=${THREADS:-8}
 signoff_threads=${SIGNOFF_THREADS:-14}
 results=()
@@ -24,7 +25,8 @@ case $release in
     1.0) block=tumut_cmd      column=tumut_column ;;
     1.1) block=tumut_cmd_eco1 column=tumut_column_eco1 ;;
     1.2) block=tumut_cmd_eco2 column=tumut_column_eco2 ;;
-    *)   echo "signoff.sh: FAIL, no release '$release' (1.2, 1.1 or 1.0)"; exit 2 ;;
+    1.3) block=tumut_cmd_lp   column=tumut_column_lp ;;
+    *)   echo "signoff.sh: FAIL, no release '$release' (1.3, 1.2, 1.1 or 1.0)"; exit 2 ;;
 esac
 
 step() {
@@ -64,9 +66,13 @@ if [ "$release" != 1.0 ]; then
     step "ECO 1 block layout, GDS and views" make eco_gds eco_views THREADS="$threads"
     step "ECO 1 column netlist, layout, GDS and frozen start" make eco_column eco_column_start THREADS="$threads"
 fi
-if [ "$release" = 1.2 ]; then
+if [ "$release" = 1.2 ] || [ "$release" = 1.3 ]; then
     step "ECO 2 block layout, GDS and views" make eco2_gds eco2_views THREADS="$threads"
     step "ECO 2 column netlist, layout, GDS and frozen start" make eco2_column eco2_column_start THREADS="$threads"
+fi
+if [ "$release" = 1.3 ]; then
+    step "gated block layout, GDS and views" make lp_gds lp_views THREADS="$threads"
+    step "gated column netlist, layout, GDS and frozen start" make lp_column lp_column_start THREADS="$threads"
 fi
 
 # ----------------------------------------------------------------------------
@@ -105,6 +111,19 @@ case $release in
         step "ECO 2 memory paths against release 1.1" make eco2_memory_paths
         step "ECO 2 abstract against release 1.1" make eco2_lef_check
         step "ECO 2 timing views against release 1.1 (report)" make eco2_view_changes
+        ;;
+    1.3)
+        step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
+        step "four-state check after reset" make lp_xcheck
+        step "floorplan and scan chains" make lp_floorplan_check
+        step "clock trees, cells, views, flat timing, scan shift" make lp_checks
+        step "feedthrough report" make lp_column_feedthrough
+        step "reset to response path" make lp_reset_path
+        step "memory paths against release 1.2" make lp_memory_paths
+        step "enable paths of the memory clock gates" make lp_gate_paths
+        step "abstract against release 1.2" make lp_lef_check
+        step "timing views against release 1.2 (report)" make lp_view_changes
+        step "power by unit, kind and clock gate" make lp_power
         ;;
 esac
 
