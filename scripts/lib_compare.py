@@ -8,8 +8,15 @@ Compares two timing views of the block written by the same view script, line
 by line, and prints the largest change of any number: in the cell's area,
 in the clock tree paths of each clock pin, in the clock pins' other arcs,
 and in the arcs of every other pin, each with the pin and timing type where
-it lies. A report: it fails only where the two files differ in anything but
-their numbers, since line by line comparison then means nothing.
+it lies. The library header before the cell (units and table templates) is
+not compared line by line: the view script writes one template for each
+set of table indices that the cell uses, so their count can change with the
+numbers alone; the header's template counts are printed. For the same
+reason a table may be written on other index points: its line shapes must
+agree, and its numbers, which then do not pair, are left out of the largest
+changes and counted. A report: it fails
+only where the two cells differ in anything but their numbers, since line by
+line comparison then means nothing, or where a file has no cell.
 """
 
 import re
@@ -19,15 +26,35 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
 CLOCK_PINS = ("clk", "hclk")
 
 
+def shape(line):
+    """A line with each list of numbers replaced by one mark."""
+    return re.sub(r"#(?:,#)*", "#", NUMBER.sub("#", line))
+
+
+def split_cell(path, lines):
+    """The lines before the first cell group, and the rest."""
+    for index, line in enumerate(lines):
+        if re.match(r"\s*cell\s*\(", line):
+            return lines[:index], lines[index:]
+    sys.exit(f"FAIL lib_compare: no cell in {path}")
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     old = open(sys.argv[1]).read().splitlines()
     new = open(sys.argv[2]).read().splitlines()
+    old_header, old = split_cell(sys.argv[1], old)
+    new_header, new = split_cell(sys.argv[2], new)
+    templates = [sum(1 for line in header if re.match(r"\s*lu_table_template\s*\(", line))
+                 for header in (old_header, new_header)]
+    print(f"lib_compare: header of {len(old_header)} and {len(new_header)} lines, "
+          f"{templates[0]} and {templates[1]} table templates (not compared)")
     if len(old) != len(new):
-        sys.exit(f"FAIL lib_compare: {len(old)} lines against {len(new)}; the views differ in structure")
+        sys.exit(f"FAIL lib_compare: cells of {len(old)} lines against {len(new)}; the views differ in structure")
 
     worst = {}
+    reshaped = set()
     pin = timing_type = None
     changed_lines = 0
     for number, (before, after) in enumerate(zip(old, new), 1):
@@ -39,9 +66,13 @@ def main():
             timing_type = match.group(1)
         if before == after:
             continue
-        if NUMBER.sub("#", before) != NUMBER.sub("#", after):
+        if shape(before) != shape(after):
             sys.exit(f"FAIL lib_compare: line {number} differs in more than its numbers: {before.strip()[:60]}")
         changed_lines += 1
+        if len(NUMBER.findall(before)) != len(NUMBER.findall(after)):
+            # A table written on other index points: its numbers do not pair
+            reshaped.add((pin, timing_type))
+            continue
         if re.match(r"\s*area\s*:", before):
             group = "area"
         elif pin in CLOCK_PINS and timing_type and "clock_tree_path" in timing_type:
@@ -60,6 +91,9 @@ def main():
         change, where, kind = worst[group]
         place = "the cell" if group == "area" else f"pin {where}, {kind}"
         print(f"lib_compare: {group:<32} largest change {change:+.3f} ({place})")
+    if reshaped:
+        print(f"lib_compare: {len(reshaped)} arcs have tables on other index points, "
+              f"whose numbers are not paired, first pin {sorted(reshaped, key=str)[0][0]}")
     if not worst:
         print("lib_compare: no number changed")
 
