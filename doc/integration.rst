@@ -720,3 +720,81 @@ floorplan or routing to the block. A chip whose ``clk`` tree was balanced to
 the arrival files needs no change either; one balanced to the views'
 maximum clock tree path would see that path shorter by the figures above.
 
+
+12. Release 1.3
+===============
+
+Release 1.3 is release 1.2's layout with the memory clock gates
+(specification, section 15): each memory's clock passes a clock gate
+enabled by the memory's chip enable, in place of the buffer that drove it.
+The function, the ports and the cycle at which each port acts do not
+change. ``make handoff`` builds its views into build/handoff, and ``make
+handoff_1.2`` and the earlier targets those of the earlier releases, with
+the same file names and manifest. What changed in the views is listed below
+(``make lp_lef_check`` and ``make lp_view_changes``, against ``make
+handoff_1.2``, run 22).
+
+=============================  ==============================================================
+File                           Release 1.3 against release 1.2
+=============================  ==============================================================
+tumut_cmd.lef                  unchanged, byte for byte: pins, outline and obstructions
+tumut_cmd.gds                  the eight memory clock buffers replaced by ICGx4 clock gates,
+                               moved 0 to 32.4 um between the memories, 14 fill cells under
+                               them removed and fill placed in the gaps they left, and the
+                               wires of 28 nets on their pins and of the neighbouring wires
+                               that the router took up; pins, memories and supply straps
+                               unchanged
+tumut_cmd.v, tumut_cmd.spef    the same edits
+tumut_cmd_SS/TT/FF.lib         area +1.152 um2; the ``clk`` pin's maximum clock tree path
+                               20.0 ps shorter at SS (22.3 TT, 23.6 FF), since the latest
+                               memory pin is now earlier; other arcs within 8.4 ps of release
+                               1.2's (``res_data[44]`` at TT); one table at FF written on
+                               other index points; port slacks within 1.0 ps of the
+                               extracted block (own view check)
+tumut_cmd_*_arrival.tcl        mean ``clk`` arrival 0.06 ps later at each corner, ``hclk``
+                               unchanged
+tumut_cmd_func/shift.sdc       the same constraints, written from the gated block; the
+                               ``clk`` port budgets name another reference register
+                               (``u_cost.g_stream[1].u_stream.coefficient[2][1][12]``),
+                               the one whose arrival now lies nearest the mean ``clk``
+                               arrival
+tumut_column.gds               the same column with the gated block's GDS
+tumut_column.v                 equal to release 1.2's, byte for byte
+=============================  ==============================================================
+
+Power. The block draws 49.56 mW on the sustained workload (65.71 mW in
+release 1.2) and the column 198.26 mW (262.86 mW in release 1.2's recorded
+figures), at the typical corner in
+the functional mode, by the sign-off command's power check (run 22). The
+saving lies in the memories' clock pins, whose abstract views charge every
+clock edge: with the gates a macro is clocked only in the cycles that access
+it. The figure is an estimate on those views (section 6.3); a memory whose
+own view charges less while it is idle would save less. In scan shift the
+gates are open and the macros are clocked but idle, as before. The block's
+static drop is 0.240% on VDD (0.338% in release 1.2).
+
+Clock. Each memory's clock pin now arrives after a clock gate, whose own
+clock pin counts as a sink of the ``clk`` tree (specification, section 11).
+The ``clk`` skew over every sink is 79.0 ps at SS (limit 80), 56.9 at TT and
+45.7 at FF; insertion is 293.0, 215.5 and 173.2 ps. A chip balanced to the
+arrival files needs no change; one balanced to the views' maximum clock
+tree path sees that path shorter by the figures above.
+
+Timing. The block's worst setup slack is +25.4 ps as before, and its worst
+hold slack at FF +7.1 ps (+11.1 ps in release 1.2), on a scan path into a
+read register of ``u_dsy_ram_0``. The gates' enables meet setup at SS by
+255.6 ps and hold at FF by 130.7 ps at the least (``make lp_gate_paths``).
+The memory paths keep their margins: setup into a memory at SS 184.8 ps and
+hold into one at FF 19.8 ps at the least, against 183.7 and 22.0 ps in
+release 1.2 (``make lp_memory_paths``).
+``job_ready`` meets its 400 ps budget in the block's own timing by 80.5 ps
+(107.2 ps in release 1.2). Its launch clock arrives 2.1 ps later, through
+``clknet_5_6__f_clk``, which now feeds ``u_orig_ram_0``'s gate; the rest
+is the credit for the clock path that the synchronizer shares with the
+budget's reference register, which the new reference register does not
+share. The column's timing through the views, which count from the block's
+clock pin, meets by 93.1 ps (95.2 ps in release 1.2).
+
+The pins, the outline, the supply straps and the column's layout did not
+change, so a chip placed with release 1.2 takes release 1.3 without a
+change of its floorplan or routing to the block.

@@ -946,7 +946,9 @@ read in run 21.
 The block drew 65.71 mW. The table below gives it by kind of cell. The
 memory macros appear twice: their Liberty views charge 1.345 pJ on each
 edge of the clock pin, whether the macro is enabled or not, and the limits
-add a fixed 3.0, 2.0 or 1.5 mW for each macro on top.
+add a fixed 3.0, 2.0 or 1.5 mW for each macro on top. The first row holds
+all that the views give the macros: 21.52 mW on the clock pins (8 x 2.69
+mW) and 1.08 mW on their other pins and in leakage.
 
 ==========================  =======  =========  =======
 Kind                        Cells    Power mW   Share
@@ -985,7 +987,9 @@ u_rank                190        0      0.23      98.9%
 u_result              97         0      0.12      99.7%
 ====================  =========  =====  ========  ===========
 
-The memory rows hold both banks, with their macros. A memory's chip enable
+The memory rows hold both banks, with their macros. The units sum to 65.34
+mW: the other 0.37 mW lies in cells that feed no register or memory (such
+as the output ports' buffers and the tie cells). A memory's chip enable
 is high in 51.3% of the cycles for ``u_orig_ram``, 29.9% for ``u_dsy_ram``,
 7.6% for ``u_nbr_line_ram`` and 12.8% for ``u_nbr_cclm_ram``, each bank
 alike. The enables of the existing clock gates are high in 23.5% of the
@@ -1021,6 +1025,12 @@ in section 15.1, times the share of cycles that it removes.
 8. A wider spacing rule on the clock nets, at most 0.2 mW. The clock
    nets carry 5.75 pF, of which 0.82 pF is coupling, and 0.56 pF of that
    lies on the leaf nets.
+
+Every memory figure here rests on the abstract views of the memories,
+whose clock-pin energy has no condition on the chip enable. A real memory
+may draw less while it is not enabled, and the saving of measure 1 would
+then be smaller: the figures are estimates of what the sign-off command
+measures, not of silicon.
 
 Measure 1 alone is estimated to bring the block to 48.6 mW, 26% below
 release 1.2 and 10.5 mW inside the goal, and it changes only the memories'
@@ -1097,3 +1107,78 @@ gates in place of the buffers.
    These bounds and the power goals stand in the sign-off configurations
    of both levels, every limit of release 1.0 holds, and the abstract (LEF)
    stays as release 1.2's.
+
+15.5 Results
+------------
+
+The layout of section 15.4 was built once (run 22) and signed off whole at
+the block; the figures below are the sign-off command's and the own
+checks' on it. The eight gates are ICGx4. Five took their buffer's place or
+moved under 5 um; ``u_nbr_cclm_ram_0``'s moved 8.6 um and
+``u_nbr_line_ram_0``'s 32.4 um, where the legalizer found the nearest gap
+that fill alone held. 14 fill cells were removed under the gates and 28
+nets routed again.
+
+The block draws 49.56 mW on the workload, against 65.71 mW in release 1.2
+and the goal of 59.1 mW: 16.15 mW less, 24.6%, where section 15.2
+estimated 17.1 mW. By kind:
+
+==========================  ===========  ===========  ========
+Kind                        Release 1.2  Release 1.3  Change
+==========================  ===========  ===========  ========
+Memory macros (views)       22.60        6.56         -16.04
+Memory additions (limits)   16.00        16.00        0
+Registers                   14.21        14.21        0
+Clock tree buffers          6.72         6.58         -0.14
+Logic                       6.05         6.05         0
+Clock gates                 0.14         0.18         +0.04
+Total                       65.71        49.56        -16.15
+==========================  ===========  ===========  ========
+
+The clock tree row lost the eight memory clock buffers, and the gates row
+gained the eight gates. The memory rows of the unit table fall from 11.95
+to 9.35 mW (``u_orig_ram``), 9.77 to 6.01 (``u_dsy_ram``), 8.74 to 3.78
+(``u_nbr_line_ram``) and 8.72 to 4.03 (``u_nbr_cclm_ram``); every other
+unit is unchanged to 0.01 mW. The memory clock pins now toggle at twice
+their chip enable's duty, as planned. Internal power fell from 39.79 to
+23.72 mW, switching from 8.77 to 8.69 mW, and leakage stayed at 1.15 mW.
+
+Clock arrivals (ps) of the gates and of the memory pins behind them, with
+the ``clk`` tree's figures over every sink (section 11), from the clock
+tree check:
+
+====================  ===============  ===============  ===============
+Gate                  SS gate / pin    TT gate / pin    FF gate / pin
+====================  ===============  ===============  ===============
+``u_orig_ram_0``      217.2 / 279.4    159.7 / 202.6    127.5 / 159.7
+``u_orig_ram_1``      216.8 / 281.2    160.7 / 205.2    129.8 / 163.2
+``u_dsy_ram_0``       219.0 / 286.4    162.3 / 208.9    130.9 / 166.0
+``u_dsy_ram_1``       213.9 / 276.7    158.5 / 202.0    128.0 / 160.5
+``u_nbr_line_ram_0``  221.7 / 293.0    165.5 / 215.5    134.9 / 173.2
+``u_nbr_line_ram_1``  219.5 / 282.5    163.3 / 207.2    132.7 / 165.3
+``u_nbr_cclm_ram_0``  217.7 / 281.7    161.8 / 206.5    131.0 / 164.3
+``u_nbr_cclm_ram_1``  215.9 / 278.8    160.1 / 203.8    129.2 / 161.7
+Registers             238.5 to 286.4   174.4 to 210.6   137.6 to 169.8
+Insertion             293.0            215.5            173.2
+Skew                  79.0             56.9             45.7
+====================  ===============  ===============  ===============
+
+Skew meets 80 ps at every corner, by 1.0 ps at SS: it runs from
+``u_dsy_ram_1``'s gate at 213.9 ps to ``u_nbr_line_ram_0``'s memory pin at
+293.0 ps, whose gate drives 32.4 um more wire than its buffer did. Without
+the gates' own pins, the SS skew is 54.5 ps. The three gates moved up to
+the branch nets put their pins at 279.4 to 286.4 ps, not the 253 to 258 ps
+that section 15.4 estimated from release 1.2's wires: the estimate took the
+gate's delay from the buffer's and left out the rerouted wires. The
+``hclk`` tree did not change (136.8 ps and 5.9 ps at SS).
+
+Each gate's enable comes from a register through the wrapper's logic and
+meets its setup at SS by 255.6 ps (``u_orig_ram_0``) to 570.3 ps, and its
+hold at FF by 130.7 ps (``u_nbr_cclm_ram_1``) to 253.9 ps, in mode
+``func``. The block's worst setup slack is +25.4 ps and its worst hold
+slack +7.1 ps at FF, against +25.4 and +11.1 ps in release 1.2. The new
+worst hold path is a scan path from a register of ``u_orig_delay`` to a
+read register of ``u_dsy_ram_0``. Its launch clock passes
+``clkbuf_leaf_33_clk``, whose net no longer carries the three memory clock
+buffers (their gates hang on branch nets), so it arrives earlier; release
+1.2's worst hold path lay in the reference file.

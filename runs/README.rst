@@ -44,6 +44,9 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 19c     ECO 2 column               +95.2       0          +21.4   0         n/a    0         130,069    19
 20      release 1.2, ECO 2 PASS    +25.4       0          +11.1   0         0      69,271    32,517     20
 20c     release 1.2, ECO 2 column  +95.2       0          +21.4   0         n/a    0         130,069    20
+21      power breakdown of 1.2     n/a         n/a        n/a     n/a       n/a    69,271    32,517     21
+22      gated block, PASS          +25.4       0          +7.1    0         0      69,190    32,517     22
+22c     gated column, FAIL (tool)  +93.1       0          +21.4   0         n/a    0         130,069    22
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -80,6 +83,14 @@ it.
 Run 20 is release 1.2 from a clean checkout of commit ``981881e``: the chain
 of six layouts, both ECO 2 levels signed off with the record, the own
 checks, the hand-off and the release runs of both ECO 2 levels.
+
+Run 21 measured release 1.2's power by unit and kind; it built no layout.
+Run 22 laid the memory clock gates of release 1.3 into release 1.2's
+routed block and signed off both levels: the block draws 49.56 mW and the
+column 198.26 mW on the sustained workload (65.71 and 262.86 mW in release
+1.2). Its cell count is that of the gated RTL's synthesis; the layout is
+release 1.2's netlist with eight cells replaced. The column failed only on
+the two items that signoff/pending then listed for it as 'tool:' rows.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with

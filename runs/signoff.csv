@@ -41,6 +41,20 @@ tumut_cmd_eco2,setup_slack_ns,0.025427
 tumut_cmd_eco2,synth_cells,69271
 tumut_cmd_eco2,timed_endpoints,64542
 tumut_cmd_eco2,wire_length_um,571470
+tumut_cmd_lp,bench_job_cycles_16x16,707
+tumut_cmd_lp,cell_area_um2,13605.3
+tumut_cmd_lp,core_area_um2,32118.2
+tumut_cmd_lp,die_area_um2,32517.4
+tumut_cmd_lp,excepted_endpoints,678
+tumut_cmd_lp,exceptions,13
+tumut_cmd_lp,hold_slack_ns,0.007123
+tumut_cmd_lp,max_delays_ns,5.88263
+tumut_cmd_lp,period_ns,1
+tumut_cmd_lp,power_mw,49.5641
+tumut_cmd_lp,setup_slack_ns,0.025427
+tumut_cmd_lp,synth_cells,69190
+tumut_cmd_lp,timed_endpoints,63850
+tumut_cmd_lp,wire_length_um,571856
 tumut_column,bench_job_cycles_16x16,707
 tumut_column,cell_area_um2,0
 tumut_column,core_area_um2,130069
@@ -83,3 +97,17 @@ tumut_column_eco2,setup_slack_ns,0.095166
 tumut_column_eco2,synth_cells,0
 tumut_column_eco2,timed_endpoints,2678
 tumut_column_eco2,wire_length_um,183.396
+tumut_column_lp,bench_job_cycles_16x16,707
+tumut_column_lp,cell_area_um2,0
+tumut_column_lp,core_area_um2,130069
+tumut_column_lp,die_area_um2,130069
+tumut_column_lp,excepted_endpoints,126
+tumut_column_lp,exceptions,9
+tumut_column_lp,hold_slack_ns,0.021398
+tumut_column_lp,max_delays_ns,3.38243
+tumut_column_lp,period_ns,1
+tumut_column_lp,power_mw,198.257
+tumut_column_lp,setup_slack_ns,0.09306
+tumut_column_lp,synth_cells,0
+tumut_column_lp,timed_endpoints,2678
+tumut_column_lp,wire_length_um,183.396
