@@ -8,3 +8,9 @@ EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 
 equivalence: netlist
 	tools/equivalence.sh $(BLOCK) rtl/files.f $(SDC) $(BUILD)/place.v $(EQUIVALENCE_DIR) $(THREADS)
+
+# Release 1.3: the routed gated block against the gated RTL
+.PHONY: lp_equivalence
+
+lp_equivalence: lp_final
+	tools/equivalence.sh $(BLOCK) $(LP_BUILD)/files.f $(SDC) $(LP_BUILD)/final.v $(LP_BUILD)/equivalence $(THREADS)
