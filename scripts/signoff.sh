@@ -121,6 +121,7 @@ case $release in
         step "reset to response path" make lp_reset_path
         step "memory paths against release 1.2" make lp_memory_paths
         step "enable paths of the memory clock gates" make lp_gate_paths
+        step "routed netlist against the gated RTL" make lp_equivalence
         step "abstract against release 1.2" make lp_lef_check
         step "timing views against release 1.2 (report)" make lp_view_changes
         step "power by unit, kind and clock gate" make lp_power
