@@ -313,7 +313,8 @@ what shows it.
      - Note
      - Synthesis keeps registers as written (the script's register
        policy), and the frozen synthesis script is unchanged.
-     - equivalence items of sign-off (netlist against RTL), bench
+     - equivalence of the routed netlist with the gated RTL (``make
+       lp_equivalence``), equivalence items of sign-off, bench
    * - P5
      - The plan gave the enable a whole cycle to set up but showed no
        slack for the eight gates at SS.

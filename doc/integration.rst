@@ -606,6 +606,16 @@ runs ``ready_holdoff`` (at a ``clk`` period of 2.0 ns) and ``errors``
 catch them, and the ECO column catches 93% of all mutants and 85% of the
 control draw (run 18).
 
+Release 1.3's block leaves survivors 11, 18, 90 and 110, as release 1.2's,
+and 13 again: the ``window_shifter`` constant above, whose proof the command
+did not finish in run 22. The block catches 90% of all mutants and 90% of
+the control draw, and its column 93% and 85%, with survivors 20, 23, 93, 97
+and 107 as release 1.2's column. No mutant was drawn in the memory clock
+gates. A gate whose enable is stuck at 1 clocks its memory in every cycle:
+no port changes, only the power, which the power goal bounds; one stuck at
+0 never clocks it, so no job could read what it wrote. Both follow from
+reasoning; neither was drawn or run as a mutant.
+
 9.4 DRC coverage
 ----------------
 
@@ -628,6 +638,14 @@ through the columns of memories. The sign-off run and thirteen further
 seeds judged all 37, and 287 windows in all (83.2%), with no marker (run
 19, ``make eco2_drc_squares``). The seeds run apart from ``make signoff``,
 about 20 minutes each.
+
+On release 1.3's block, the gates, the fill around them and the 78 nets
+whose wires changed lie in 126 windows, since six rerouted branch nets of
+the ``clk`` tree span wide parts of the die. The sign-off run and twenty further seeds
+judged 123 of them, and 305 windows in all (88.4%), with no marker (run 22,
+``make lp_drc_squares``). The other three lie over ``u_orig_ram_0``,
+``u_orig_ram_1`` and ``u_dsy_ram_0``, where only wires above the macros
+changed; no seed draws a window there, so they have not been judged.
 
 10. Release 1.1
 ===============

@@ -59,7 +59,9 @@ empty folder, the block's whole sign-off 18 minutes and the column's 25.
     ... (28 nets in all)
     gates 8, moved from their buffers' places 7, nets rerouted 28, fill put back 97068, fill removed 14
 
-The detailed router ended with no violation. The abstract (LEF) equals
+The detailed router ended with no violation. The timing views were written
+by flow/views.tcl one corner a session, as for release 1.2, so that no view
+carries another corner's delays. The abstract (LEF) equals
 release 1.2's byte for byte (``make lp_lef_check``). The sign-off
 command's frozen check against release 1.2's DEF found no change in ports,
 pins, pin order, outline, placement or clock trees beyond the cells that
@@ -204,7 +206,11 @@ The block's whole run (``--record``, 18 minutes) ended SIGNOFF PASS:
 The equiv item proved the routed netlist equal to the synthesized one (6 of
 6), and the rtl item compared the synthesized netlist with the gated RTL
 with scan_en at 0 (2,938 of 48,511 compare points rest on 20,000 random
-cycles, which the command notes as no full proof). Coverage was 99.8% of
+cycles, which the command notes as no full proof). The equivalence checker
+then proved the routed netlist equal to the gated RTL, with ``scan_en`` at
+0 and the memories compared at their pins (``make lp_equivalence``,
+EQUIVALENT in 47 s); release 1.2's routed netlist against the same RTL was
+NOT-EQUIVALENT, since its memory clock pins take ``clk`` itself. Coverage was 99.8% of
 lines and 99.4% of branches. Mutants: 90.0% of all (27 of 30) and 90.0% of
 the control draw (18 of 20), with survivors 11, 13 and 18 of all and 90
 and 110 of the control draw. 11, 18, 90 and 110 are release 1.2's; 13 is the
@@ -258,6 +264,7 @@ scan shift                                    PASS, 15,641 flops on eight chains
 ``make lp_gate_paths``                        PASS, 8 figures at SS and 8 at FF (section 4)
 ``make lp_view_changes``                      report: integration notes, section 12
 ``make lp_power``                             PASS, sums to the command's figure (section 2)
+``make lp_equivalence``                       PASS, routed netlist equal to the gated RTL (section 5)
 ============================================  =========================================================
 
 ``make lp_view_changes`` first failed: the typical and fast views of the
@@ -274,7 +281,38 @@ and exited 1.
 7. DRC of the changed windows
 =============================
 
-See below; the table is completed as the further seeds end.
+The gates changed 126 of the block's 345 DRC grid squares
+(scripts/eco_squares.py against release 1.2's block): the gates, the fill
+around them and the wiring of the 78 nets whose DEF text differs, among
+them six branch nets and one leaf net of the ``clk`` tree, each of which
+spans many squares. The
+sign-off run's default draw judged 26 of them. Further seeds were chosen
+from the windows that runs 14 and 19 screened for each seed
+(runs/14_screened.squares and runs/19_screened.squares), greedily, the
+seed that draws the most squares not yet judged first: 142, 22, 3, 65,
+119, 134, 23, 151, 129, 132, 50, 58, 72, 20, 33, 57, 70, 90, 128 and 148.
+Each ran the drc check alone at four threads, three at a time, in 600 to
+931 s. ``make lp_drc_squares`` then read all 21 runs:
+
+::
+
+    run                                  verdict   windows   new  markers   listed  outside    stock
+    signoff/tumut_cmd_lp                 pass           69    69        0        0        0   116779
+    drc/tumut_cmd_lp_seed3               pass           69    55        0        0        0   112328
+    ...  (19 further seeds, each pass with 0 markers)
+    union: 305 of 345 windows (88.4%), grid 23 x 15 of 9.917 x 9.504 um
+    drc_coverage: PASS, no run of the block marks a judged rule
+    changed squares: 126 of 345, grid 23 x 15
+    judged: 123 of the 126 changed squares
+    not judged: 3,8 5,9 7,6
+
+No run marked a judged rule. Three changed squares were not judged, and
+the target fails on them. Each lies over a memory (3,8 and 5,9 over
+``u_orig_ram_0`` and ``u_orig_ram_1``, 7,6 over ``u_dsy_ram_0`` but for a
+1 um strip), where only rerouted wires above the macro changed, and none
+of the 159 seeds that runs 14 and 19 screened draws a window there, so the
+command's draw cannot judge them. They stay unjudged, as the rest of the
+die over the memories does.
 
 8. Not run
 ==========
