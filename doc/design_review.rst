@@ -419,8 +419,9 @@ what shows it.
        simulation, not an argument.
      - Low
      - The bench runs on release 1.3's RTL in sign-off and in CI.
-     - sign-off item ``bench`` on ``tumut_cmd_lp``, CI; gate-level
-       simulation was not run
+     - sign-off items ``bench`` and ``gatesim`` on ``tumut_cmd_lp`` (the
+       twelve bench runs on the synthesized and the routed netlist, zero
+       delay, four start states each), CI; timed simulation was not run
    * - P17
      - Sections 9.4 and 11 did not mention the memory clock gates.
      - Low

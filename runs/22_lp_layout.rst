@@ -317,8 +317,10 @@ die over the memories does.
 8. Not run
 ==========
 
-Gate-level simulation of the gated netlist, timed simulation of the gates,
-and any memory view other than the kit's abstract ones were not run. Only
+The sign-off command's gatesim item ran the twelve bench runs on the
+synthesized and the routed gated netlist, without delays, from four start
+states each, and all passed (24 of 24). Timed simulation of the gates and
+any memory view other than the kit's abstract ones were not run. Only
 one layout was built: the goals were met by it, so no other attempt was
 made. The SS skew's margin of 1.0 ps was not widened: the gate of
 ``u_nbr_line_ram_0`` sits 32.4 um from its buffer's place, since the

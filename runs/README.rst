@@ -47,6 +47,8 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 21      power breakdown of 1.2     n/a         n/a        n/a     n/a       n/a    69,271    32,517     21
 22      gated block, PASS          +25.4       0          +7.1    0         0      69,190    32,517     22
 22c     gated column, FAIL (tool)  +93.1       0          +21.4   0         n/a    0         130,069    22
+23      release 1.3, gated PASS    +25.4       0          +7.1    0         0      69,190    32,517     23
+23c     release 1.3, gated column  +93.1       0          +21.4   0         n/a    0         130,069    23
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -91,6 +93,11 @@ column 198.26 mW on the sustained workload (65.71 and 262.86 mW in release
 1.2). Its cell count is that of the gated RTL's synthesis; the layout is
 release 1.2's netlist with eight cells replaced. The column failed only on
 the two items that signoff/pending then listed for it as 'tool:' rows.
+
+Run 23 is release 1.3 from a clean checkout of commit ``1c98966``: the
+chain of eight layouts, both gated levels signed off with the record, the
+own checks, the hand-off and the release runs of both gated levels, with
+run 22's figures.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
