@@ -1113,7 +1113,7 @@ gates in place of the buffers.
 
 The layout of section 15.4 was built once (run 22) and signed off whole at
 the block; the figures below are the sign-off command's and the own
-checks' on it. The eight gates are ICGx4. Five took their buffer's place or
+checks' on it. The eight gates are ICGx4. Six took their buffer's place or
 moved under 5 um; ``u_nbr_cclm_ram_0``'s moved 8.6 um and
 ``u_nbr_line_ram_0``'s 32.4 um, where the legalizer found the nearest gap
 that fill alone held. 14 fill cells were removed under the gates and 28
