@@ -251,8 +251,8 @@ and from the work on the ECO's testbench (E4).
 ===========================
 
 The plan of release 1.3 (specification, section 15) was reviewed before
-the RTL or the layout changed, by a reviewer who had the statement of work,
-the specification and the plan alone. The cases asked for were worked
+the RTL or the layout changed, against the statement of work, the
+specification and the plan alone. The cases asked for were worked
 through it: a clock gate in scan shift and at capture, the gate's enable
 path at SS and its hold at FF, a reset of either domain in mid-job, a job
 that arrives while a memory is gated, and the skew of the gated branches.

@@ -44,8 +44,9 @@ Release, tumut_column_lp                            SIGNOFF FAIL, 28 passed     
 CI (.ci/run), clean clone of 7772fe2                PASS, 19 passed                       1,105 s
 ==================================================  ====================================  ==========
 
-The clone has no ../shared, so the lock check of each run was not
-applicable there (it counts one fewer passed item than in run 22); ``signoff
+The clone lies outside the project's working folder, where the sign-off
+command finds no locked files beside it, so the lock check of each run was
+not applicable there (it counts one fewer passed item than in run 22); ``signoff
 lock`` passed in the working tree, where the locked files are.
 
 2. The gated block
