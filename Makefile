@@ -755,6 +755,103 @@ lp_view_changes: eco2_views lp_views
 	    python3 scripts/lib_compare.py $(ECO2_BUILD)/$(BLOCK)_$$corner.lib $(LP_BUILD)/$(BLOCK)_$$corner.lib || exit 1; \
 	done
 
+# ============================================================================
+# ECO 3 on release 1.3's routed block (release 1.4)
+# ============================================================================
+# The input pipeline, the job counters and the status bit are mended by one
+# more patch on release 1.3's RTL, laid into release 1.3's routed block.
+
+ECO3_SRC          := build/eco3
+ECO3_PATCHES      := $(LP_PATCHES) eco/eco3_rtl.patch
+ECO3_BUILD        := build/$(BLOCK)_eco3
+ECO3_LOGS         := $(ECO3_BUILD)/logs
+ECO3_ENV          := env BUILD_DIR=$(ECO3_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
+ECO3_COLUMN_BUILD := build/$(COLUMN)_eco3
+ECO3_COLUMN_LOGS  := $(ECO3_COLUMN_BUILD)/logs
+ECO3_BLOCK_LEF    := $(ECO3_BUILD)/$(BLOCK).lef
+ECO3_NEW_FLOPS    := u_job_input.header_waiting u_engine.result_counted \
+                     u_ahb_regs.compute_reset_status[0] u_ahb_regs.compute_reset_status[1]
+ECO3_ENDPOINTS    := u_job_input.ready ahb_rsp_hrdata[0] $(ECO3_NEW_FLOPS) \
+                     $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_engine.headers_accepted[$(bit)] u_engine.results_sent[$(bit)])
+
+.PHONY: eco3 eco3_sources eco3_synth eco3_final eco3_gds eco3_views eco3_column eco3_column_start
+
+eco3_sources:
+	$(STAGE) $(ECO3_SRC)/stamp --in $(ECO3_PATCHES) $(ECO_ORIGINALS) scripts/eco_sources.sh \
+	    --out $(ECO3_SRC)/rtl/files.f $(ECO3_SRC)/tb/tumut_cmd_tb.sv -- \
+	    scripts/eco_sources.sh $(ECO3_SRC) $(ECO3_PATCHES)
+
+eco3_synth: eco3_sources
+	@mkdir -p $(ECO3_LOGS) $(ECO3_BUILD)
+	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f > $(ECO3_BUILD)/files.f
+	$(STAGE) $(ECO3_BUILD)/stamps/synth --in $(ECO3_BUILD)/files.f $(shell sed -n 's|^rtl/|$(ECO3_SRC)/rtl/|p' rtl/files.f) \
+	    $(SDC) tools/synth.tcl tools/tools.mk \
+	    --out $(ECO3_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE) $(BLOCK) $(ECO3_BUILD)/files.f $(SDC) $(ECO3_BUILD)/synth.v $(ECO3_BUILD)/reports/synth $(THREADS) \
+	        > $(ECO3_LOGS)/synth.log 2>&1 || (tail -40 $(ECO3_LOGS)/synth.log; exit 1)'
+
+# Cones of the changed registers and the new flops, laid into release 1.3's
+# routed block; the new flops join the scan chain of their nearest neighbour
+eco3: eco3_synth lp_route
+	$(STAGE) $(ECO3_BUILD)/stamps/cones --in $(ECO3_BUILD)/synth.v flow/eco_cones.py \
+	    --out $(ECO3_BUILD)/eco_edits.tcl -- \
+	    python3 flow/eco_cones.py $(ECO3_BUILD)/synth.v --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) \
+	        --endpoint $(ECO3_ENDPOINTS) --out $(ECO3_BUILD)/eco_edits.tcl
+	$(STAGE) $(ECO3_BUILD)/stamps/eco --in $(LP_BUILD)/route.odb $(ECO3_BUILD)/eco_edits.tcl $(ECO3_BUILD)/synth.v \
+	    $(SDC) flow/platform.tcl flow/eco3.tcl \
+	    --out $(ECO3_BUILD)/route.odb -- \
+	    sh -c '$(ECO3_ENV) ECO_START=$(LP_BUILD)/route.odb ECO_EDITS=$(ECO3_BUILD)/eco_edits.tcl ECO_SYNTH=$(ECO3_BUILD)/synth.v \
+	        ECO_NEW_REGISTERS="$(ECO3_NEW_FLOPS)" $(LAYOUT) flow/eco3.tcl \
+	        > $(ECO3_LOGS)/eco3.log 2>&1 || (tail -40 $(ECO3_LOGS)/eco3.log; exit 1)'
+
+eco3_final: eco3
+	$(STAGE) $(ECO3_BUILD)/stamps/final --in $(ECO3_BUILD)/route.odb $(SDC) flow/platform.tcl flow/finish.tcl \
+	    --out $(ECO3_BUILD)/final.def $(ECO3_BUILD)/final.v $(ECO3_BLOCK_LEF) $(ECO3_BUILD)/tumut_cmd.spef -- \
+	    sh -c '$(ECO3_ENV) $(LAYOUT) flow/finish.tcl > $(ECO3_LOGS)/final.log 2>&1 || (tail -40 $(ECO3_LOGS)/final.log; exit 1)'
+
+eco3_gds: eco3_final
+	$(STAGE) $(ECO3_BUILD)/stamps/gds --in $(ECO3_BUILD)/final.def flow/gds.py --out $(ECO3_BUILD)/final.gds -- \
+	    klayout -zz -r flow/gds.py -rd def_file=$(ECO3_BUILD)/final.def -rd gds_file=$(ECO3_BUILD)/final.gds \
+	    -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)"
+
+eco3_views: eco3_final
+	for corner in slow typical fast; do \
+	    tag=$$(echo $$corner | sed 's/slow/SS/;s/typical/TT/;s/fast/FF/'); \
+	    $(STAGE) $(ECO3_BUILD)/stamps/view_$$corner --in $(ECO3_BUILD)/route.odb $(ECO3_BUILD)/tumut_cmd.spef $(SDC) flow/views.tcl \
+	        --out $(ECO3_BUILD)/tumut_cmd_$$tag.lib $(ECO3_BUILD)/tumut_cmd_$${tag}_arrival.tcl -- \
+	        sh -c "env BUILD_DIR=$(ECO3_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO3_LOGS)/view_$$corner.log 2>&1" || exit 1; \
+	done
+
+# The column of four ECO 3 blocks, by the frozen column scripts
+eco3_column: eco3_sources eco3_gds eco3_final
+	@mkdir -p $(ECO3_COLUMN_LOGS) $(ECO3_COLUMN_BUILD)
+	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f > $(ECO3_COLUMN_BUILD)/files.f
+	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/synth --in $(ECO3_COLUMN_BUILD)/files.f $(ECO3_SRC)/rtl/tumut_column.sv \
+	    $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk --out $(ECO3_COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(ECO3_COLUMN_BUILD)/files.f $(ECO3_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
+	        $(ECO3_COLUMN_BUILD)/synth.v $(ECO3_COLUMN_BUILD)/reports/synth $(THREADS) > $(ECO3_COLUMN_LOGS)/synth.log 2>&1 \
+	        || (tail -40 $(ECO3_COLUMN_LOGS)/synth.log; exit 1)'
+	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/layout --in $(ECO3_COLUMN_BUILD)/synth.v $(ECO3_BLOCK_LEF) flow/column.tcl \
+	    --out $(ECO3_COLUMN_BUILD)/final.def $(ECO3_COLUMN_BUILD)/final.odb -- \
+	    sh -c 'env BUILD_DIR=$(ECO3_COLUMN_BUILD) BLOCK_LEF=$(ECO3_BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(ECO3_COLUMN_LOGS)/layout.log 2>&1 \
+	        || (tail -40 $(ECO3_COLUMN_LOGS)/layout.log; exit 1)'
+	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/gds --in $(ECO3_COLUMN_BUILD)/final.def $(ECO3_BLOCK_LEF) $(ECO3_BUILD)/final.gds flow/column_gds.py \
+	    --out $(ECO3_COLUMN_BUILD)/final.gds -- \
+	    klayout -zz -r flow/column_gds.py -rd def_file=$(ECO3_COLUMN_BUILD)/final.def -rd gds_file=$(ECO3_COLUMN_BUILD)/final.gds \
+	    -rd lyt=$(COLUMN_KIT)/KLayout/asap7.lyt -rd lef_files="$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef $(ECO3_BLOCK_LEF)" \
+	    -rd block_gds=$(ECO3_BUILD)/final.gds -rd block=$(BLOCK)
+	python3 scripts/bump_sources.py $(ECO3_COLUMN_BUILD)/final.def --check signoff/$(COLUMN)_eco3.toml
+	python3 scripts/check_column_pins.py $(ECO3_COLUMN_BUILD)/final.def $(ECO3_BUILD)/final.def
+
+# Release 1.3's column layout as the start of this column's frozen check
+eco3_column_start: lp_column
+	@mkdir -p $(ECO3_COLUMN_LOGS)
+	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/frozen_start --in $(LP_COLUMN_BUILD)/final.def $(LP_BLOCK_LEF) flow/frozen_start.tcl \
+	    --out $(ECO3_COLUMN_BUILD)/frozen_start.odb -- \
+	    sh -c 'env TECH_LEF=$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(LP_BLOCK_LEF) START_DEF=$(LP_COLUMN_BUILD)/final.def \
+	        START_ODB=$(ECO3_COLUMN_BUILD)/frozen_start.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/frozen_start.tcl \
+	        > $(ECO3_COLUMN_LOGS)/frozen_start.log 2>&1 || (tail -40 $(ECO3_COLUMN_LOGS)/frozen_start.log; exit 1)'
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
