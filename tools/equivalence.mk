@@ -14,3 +14,9 @@ equivalence: netlist
 
 lp_equivalence: lp_final
 	tools/equivalence.sh $(BLOCK) $(LP_BUILD)/files.f $(SDC) $(LP_BUILD)/final.v $(LP_BUILD)/equivalence $(THREADS)
+
+# Release 1.4: the routed ECO 3 block against its RTL
+.PHONY: eco3_equivalence
+
+eco3_equivalence: eco3_final
+	tools/equivalence.sh $(BLOCK) $(ECO3_BUILD)/files.f $(SDC) $(ECO3_BUILD)/final.v $(ECO3_BUILD)/equivalence $(THREADS)
