@@ -762,7 +762,7 @@ lp_view_changes: eco2_views lp_views
 # more patch on release 1.3's RTL, laid into release 1.3's routed block.
 
 ECO3_SRC          := build/eco3
-ECO3_PATCHES      := $(LP_PATCHES) eco/eco3_rtl.patch
+ECO3_PATCHES      := $(LP_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
 ECO3_BUILD        := build/$(BLOCK)_eco3
 ECO3_LOGS         := $(ECO3_BUILD)/logs
 ECO3_ENV          := env BUILD_DIR=$(ECO3_BUILD) FLOW_FREE_TEST=1 FLOW_CORNER=slow FLOW_THREADS=$(THREADS)
@@ -851,6 +851,115 @@ eco3_column_start: lp_column
 	    sh -c 'env TECH_LEF=$(COLUMN_KIT)/lef/asap7_tech_1x_201209.lef BLOCK_LEF=$(LP_BLOCK_LEF) START_DEF=$(LP_COLUMN_BUILD)/final.def \
 	        START_ODB=$(ECO3_COLUMN_BUILD)/frozen_start.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/frozen_start.tcl \
 	        > $(ECO3_COLUMN_LOGS)/frozen_start.log 2>&1 || (tail -40 $(ECO3_COLUMN_LOGS)/frozen_start.log; exit 1)'
+
+# Each run that ECO 3 adds must fail on release 1.3's RTL and pass on the ECO's
+ECO3_RUNS := orig_pause count_snapshot status_retime
+
+.PHONY: eco3_counterexamples
+
+eco3_counterexamples: lp_sources eco3_sources
+	@mkdir -p $(ECO3_BUILD)/counterexamples
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(ECO3_BUILD)/counterexamples/release13.f
+	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f > $(ECO3_BUILD)/counterexamples/eco3.f
+	@failed=0; for run in $(ECO3_RUNS); do for rtl in release13 eco3; do \
+	    log=$(ECO3_BUILD)/counterexamples/$${run}_$$rtl.log; \
+	    $(SIMULATE) -f $(ECO3_BUILD)/counterexamples/$$rtl.f sim/macros/*.sv sim/cells/*.sv \
+	        $(ECO3_SRC)/tb/tumut_tb_pkg.sv $(ECO3_SRC)/tb/tumut_cmd_tb.sv \
+	        --top tumut_cmd_tb +test=$$run +period_ns=1.0 > $$log 2>&1; status=$$?; \
+	    verdict=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	    echo "$$run on the $$rtl RTL: exit $$status, $${verdict:-no verdict} ($$log)"; \
+	    if [ $$rtl = release13 ] && { [ $$status -eq 0 ] || [ "$$verdict" != "BENCH FAIL" ]; }; then failed=1; fi; \
+	    if [ $$rtl = eco3 ] && { [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; }; then failed=1; fi; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS eco3_counterexamples"; else echo "FAIL eco3_counterexamples"; fi; exit $$failed
+
+# Own checks of the release: the same scripts on its folders, with release
+# 1.0's floorplan, which every release keeps
+ECO3_CHECK_ARGS := CHECK_BLOCK=$(ECO3_BUILD) CHECK_COLUMN=$(ECO3_COLUMN_BUILD) CHECKS=build/checks_eco3 \
+                   CHECK_FLOORPLAN=$(BUILD)/floorplan.def
+
+.PHONY: eco3_checks eco3_floorplan_check eco3_column_feedthrough eco3_xcheck eco3_reset_path eco3_reset_output_path \
+        eco3_memory_paths eco3_gate_paths eco3_lef_check eco3_view_changes eco3_power eco3_drc_squares
+
+eco3_checks:
+	$(MAKE) --no-print-directory checks $(ECO3_CHECK_ARGS)
+
+eco3_floorplan_check:
+	python3 scripts/check_floorplan.py --def $(ECO3_BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def
+
+eco3_column_feedthrough:
+	env COLUMN_NETLIST=$(ECO3_COLUMN_BUILD)/synth.v \
+	    BLOCK_LIBS="$(ECO3_BUILD)/$(BLOCK)_SS.lib $(ECO3_BUILD)/$(BLOCK)_TT.lib $(ECO3_BUILD)/$(BLOCK)_FF.lib" \
+	    $(LAYOUT) scripts/feedthrough_report.tcl
+
+eco3_xcheck: eco3_sources
+	@mkdir -p $(ECO3_BUILD)
+	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f > $(ECO3_BUILD)/files.f
+	$(MAKE) -C tests/xcheck FILES=$(ECO3_BUILD)/files.f
+
+# hresetn to the response pins through the clear arcs
+eco3_reset_path:
+	@mkdir -p build/checks_eco3
+	@$(ECO3_ENV) $(LAYOUT) scripts/reset_response_path.tcl > build/checks_eco3/reset_response_path.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/checks_eco3/reset_response_path.log; \
+	[ $$status -eq 0 ] && [ $$(grep -c '^PASS' build/checks_eco3/reset_response_path.log) -eq 4 ] \
+	    || { echo "FAIL reset_response_path: exit $$status, see build/checks_eco3/reset_response_path.log"; exit 1; }
+
+# rst_n to job_ready and res_valid through the clear arcs, longest and
+# shortest, at SS and FF, one corner a session
+eco3_reset_output_path:
+	@mkdir -p build/checks_eco3
+	@failed=0; for corner in SS FF; do \
+	    log=build/checks_eco3/reset_output_path_$$corner.log; \
+	    env CHECK_CORNER=$$corner CHECK_LAYOUT=$(ECO3_BUILD)/route.odb CHECK_SPEF=$(ECO3_BUILD)/tumut_cmd.spef \
+	        $(LAYOUT) scripts/reset_output_path.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS' $$log) -ne 4 ]; then echo "FAIL reset_output_path $$corner: see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+# Paths into and out of the memories, release 1.3's block against this one
+eco3_memory_paths:
+	@mkdir -p build/checks_eco3
+	@failed=0; for build in $(LP_BUILD) $(ECO3_BUILD); do for corner in SS FF; do for mode in func shift; do \
+	    log=build/checks_eco3/memory_paths_$$(basename $$build)_$${corner}_$$mode.log; \
+	    env CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_LAYOUT=$$build/route.odb CHECK_SPEF=$$build/tumut_cmd.spef \
+	        $(LAYOUT) scripts/memory_paths.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|memory_paths)' $$log | sed "s|^|$$(basename $$build) |"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL memory_paths $$build $$corner $$mode: see $$log"; failed=1; fi; \
+	done; done; done; exit $$failed
+
+eco3_gate_paths:
+	@mkdir -p build/checks_eco3
+	@failed=0; for corner in SS FF; do \
+	    log=build/checks_eco3/gate_paths_$$corner.log; \
+	    env CHECK_CORNER=$$corner SIGNOFF_MODE=func CHECK_LAYOUT=$(ECO3_BUILD)/route.odb \
+	        CHECK_SPEF=$(ECO3_BUILD)/tumut_cmd.spef $(LAYOUT) scripts/gate_paths.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS' $$log) -ne 8 ]; then echo "FAIL gate_paths $$corner: see $$log"; failed=1; fi; \
+	done; exit $$failed
+
+# The DRC grid squares that ECO 3 changed against release 1.3's block, and
+# whether this block's sign-off run and seeds judged every one
+eco3_drc_squares:
+	@mkdir -p build/checks_eco3
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(ECO3_BUILD)/final.def build/signoff/$(BLOCK)_eco3 \
+	    $$(ls -dv build/drc/$(BLOCK)_eco3_seed* 2>/dev/null | grep -v '\.log$$') --lef $(MEMORY_LEFS) > build/checks_eco3/drc_coverage.txt
+	cat build/checks_eco3/drc_coverage.txt
+	$${PYTHON_EXE:-python3} scripts/eco_squares.py $(LP_BUILD)/final.def $(ECO3_BUILD)/final.def --lef $(CELL_LEFS) \
+	    --coverage build/checks_eco3/drc_coverage.txt
+
+# The block's abstract stays as release 1.3 gave it
+eco3_lef_check:
+	cmp $(LP_BLOCK_LEF) $(ECO3_BLOCK_LEF) && echo "PASS eco3_lef_check: $(ECO3_BLOCK_LEF) equals $(LP_BLOCK_LEF)"
+
+# What changed in the timing views against release 1.3's (report only)
+eco3_view_changes: lp_views eco3_views
+	@for corner in SS TT FF; do \
+	    python3 scripts/lib_compare.py $(LP_BUILD)/$(BLOCK)_$$corner.lib $(ECO3_BUILD)/$(BLOCK)_$$corner.lib || exit 1; \
+	done
+
+eco3_power:
+	python3 scripts/power_breakdown.py build/signoff/$(BLOCK)_eco3 $(ECO3_BUILD)/final.v
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -26,6 +26,22 @@ top      = "tumut_cmd_tb"
 files    = ["build/eco3/tb/tumut_tb_pkg.sv", "build/eco3/tb/tumut_cmd_tb.sv"]
 plusargs = ["+test=stalls +seed=2"]
 
+# The runs that ECO 3 adds: each fails on release 1.3's RTL
+[[extra_bench]]
+top      = "tumut_cmd_tb"
+files    = ["build/eco3/tb/tumut_tb_pkg.sv", "build/eco3/tb/tumut_cmd_tb.sv"]
+plusargs = ["+test=orig_pause"]
+
+[[extra_bench]]
+top      = "tumut_cmd_tb"
+files    = ["build/eco3/tb/tumut_tb_pkg.sv", "build/eco3/tb/tumut_cmd_tb.sv"]
+plusargs = ["+test=count_snapshot"]
+
+[[extra_bench]]
+top      = "tumut_cmd_tb"
+files    = ["build/eco3/tb/tumut_tb_pkg.sv", "build/eco3/tb/tumut_cmd_tb.sv"]
+plusargs = ["+test=status_retime"]
+
 # Memories
 [[macro]]
 name  = "fakeram_256x128"
