@@ -18,9 +18,9 @@ the block's own slave leaves at the west edge. The ports are listed below.
 ========================  ===  =====  ======  ============================================
 Port                      Dir  Width  Clock   Description
 ========================  ===  =====  ======  ============================================
-``clk``                   in   1              compute clock, 1.0 GHz
+``clk``                   in   1              compute clock, up to 1.0 GHz
 ``rst_n``                 in   1              compute reset, active low, asynchronous
-``hclk``                  in   1              fabric clock, 400 MHz
+``hclk``                  in   1              fabric clock, up to 400 MHz
 ``hresetn``               in   1              fabric reset, active low, asynchronous
 ``job_valid``             in   1      clk     a beat is offered
 ``job_ready``             out  1      clk     the block takes the beat
@@ -47,7 +47,8 @@ Port                      Dir  Width  Clock   Description
 ``ahb_out_sel`` is ``{ahb_in_sel[0], ahb_in_sel[3:1]}``. The other
 ``ahb_out_*`` ports equal their ``ahb_in_*`` ports. Chains 0 to 6 of
 ``scan_in`` and ``scan_out`` are clocked by ``clk`` and chain 7 by ``hclk``.
-In functional operation ``scan_en`` and ``test_mode`` are low.
+In functional operation ``scan_en`` and ``test_mode`` are low. The two clocks
+must also keep the ratio given in the specification, section 9.1.
 
 2. Result
 =========
@@ -71,7 +72,8 @@ Bits      Field       Meaning
 ========  ==========  ===========================================
 
 An entry that no candidate fills reads index 15, coding 0 and cost
-``0xFFFFFF``. ``res_data`` holds its value between results.
+``0xFFFFFF``. ``res_data`` holds its value between results. A result whose
+cycle an ``rst_n`` fall cuts short leaves its data on ``res_data``.
 
 3. Registers
 ============
@@ -99,18 +101,28 @@ Offset   Name             Acc  Reset         Fields
 Only the listed field bits are stored. Other bits read 0.
 
 ``STATUS.compute_reset`` is 1 while the ``clk`` domain is in reset, as seen
-through the synchronizer of ``rst_n`` into ``hclk``. ``STATUS.cfg_pending`` is
-1 from any write to a configuration register (``CAND_MASK`` to
-``CODING_BITS``) that completes with OKAY until the ``clk`` domain has taken a
-copy that includes it, and after either reset until the copy of the current
-registers has arrived. Writes to other addresses and transfers that end with
-ERROR leave it as it is.
-A job whose header is accepted after ``cfg_pending`` has fallen uses the
-written values.
+through the synchronizer of ``rst_n`` into ``hclk`` and two further ``hclk``
+registers. It rises at the second rising ``hclk`` edge after ``rst_n`` falls
+and falls at the fourth after ``rst_n`` rises, in either case one edge later
+when ``rst_n`` changes too close to the first edge to be sampled there.
+
+``STATUS.cfg_pending`` is 1 from any write to a configuration register
+(``CAND_MASK`` to ``CODING_BITS``) that completes with OKAY until the ``clk``
+domain has taken a copy that includes it, and from the assertion of either
+reset until the copy of the current registers has arrived after it ends. It
+falls at most 38 ns after the write completes, or 31 ns after the reset
+ends, with both domains out of reset (derived from the RTL at the rated
+clocks). Writes to other addresses and transfers that end with ERROR leave it
+as it is. A job whose header is accepted after ``cfg_pending`` has fallen uses
+the written values.
 
 ``JOB_COUNT`` counts in the ``clk`` domain, wraps at 2^16, and returns to 0
-with ``rst_n``. Its value is a snapshot that trails the ``clk`` domain by a
-few ``hclk`` cycles. Both halves always come from one snapshot.
+with ``rst_n``. A header counts at the rising ``clk`` edge at which it moves
+at the pins, and a result at the edge at which ``res_valid`` is high. The
+value read is the pair of counts at one rising ``clk`` edge at most 29 ns
+before the end of the read's address phase (derived from the RTL at the rated
+clocks), except from the assertion of either reset until the first snapshot
+after it ends. Both halves always come from one snapshot.
 
 4. Transfers
 ============
@@ -154,7 +166,8 @@ Read in its data phase when ``hresetn`` falls               OKAY, with the value
                                                             domain's counts, which ``hresetn`` does not reset
 Transfer in the first cycles after ``hresetn`` rises        ERROR when its address phase is sampled at or before the second
                                                             rising ``hclk`` edge after the rise, normal from the third
-Transfer while ``rst_n`` is low                             normal; ``STATUS.compute_reset`` reads 1
+Transfer while ``rst_n`` is low                             normal; ``STATUS.compute_reset`` and ``cfg_pending`` read 1,
+                                                            with the delays of section 3
 ``hresetn`` while a configuration copy is in flight         the copy completes with the value that was being sent if its
                                                             request has passed both ``clk`` synchronizer stages when the
                                                             reset reaches ``clk``, and is dropped otherwise; the defaults

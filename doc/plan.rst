@@ -131,7 +131,8 @@ hold Y(4i + c, 2j + 1), for c = 0 to 3.
 
 A beat moves on a rising edge of ``clk`` at which ``job_valid`` and
 ``job_ready`` are both high. ``job_data`` must be stable while ``job_valid``
-is high and ``job_ready`` is low. The block counts beats and knows each job's
+is high and ``job_ready`` is low. ``job_valid`` may fall before its beat
+moves, and no beat is then taken. The block counts beats and knows each job's
 length from its header. Bit 127 is examined only where a header is expected.
 A beat that arrives where a header is expected without bit 127 is accepted and
 dropped. This is also how the input finds the next job after a compute reset
@@ -411,8 +412,9 @@ tabulated in the interface document.
 The configuration (``CAND_MASK``, ``JOINT_CTRL``, ``MODE_BITS0`` to
 ``MODE_BITS2`` and ``CODING_BITS``) is written over AHB-Lite in the ``hclk``
 domain and copied into the ``clk`` domain as a whole. A job uses the copy in
-effect in the cycle its header is accepted, for its whole life. The copy, the
-handshake that carries it and the status path are specified in section 9.
+effect in the cycle its header leaves the input pipeline (section 8.2), for
+its whole life. The copy, the handshake that carries it and the status path
+are specified in section 9.
 
 8. Schedule
 ===========
@@ -448,16 +450,22 @@ different units in one phase.
 8.2 Acceptance rules
 --------------------
 
-The job stream is held off (``job_ready`` low) by these rules, which keep
-each memory with one client in every phase:
+The job stream is held off (``job_ready`` low) by the rules below, which
+keep each memory with one client in every phase. Edges are rising ``clk``
+edges, and a job's result edge is the edge at which its ``res_valid`` is high.
 
-1. A job's header is accepted once the job two before it has made its last
-   memory read.
-2. A job's first luma beat is accepted once the engine has issued the last
-   row of the previous job and the reference register file holds this job's
-   lines.
-3. Neighbour, original and later luma beats are accepted as they come, except
-   for short holds of the input pipeline.
+1. A job's header waits in the input pipeline until the job two before it
+   has made its last memory read. The pipeline takes the header and the
+   first neighbour beat, and the second neighbour beat is accepted from the
+   edge 14 cycles before the result edge of the job two before.
+2. A job's first luma beat waits until the engine has issued the last row of
+   the previous job and the reference register file holds this job's lines.
+   It is accepted from the edge 14 cycles before the previous job's result
+   edge, and no earlier than F(N) cycles after the job's last neighbour beat
+   (section 8.3).
+3. Neighbour, original and later luma beats are otherwise accepted as they
+   come. The input pipeline holds only the first two neighbour beats, each
+   for at most one cycle apart from the wait of rule 1.
 
 The engine runs one job at a time. Up to three jobs can be inside the block:
 one loading, one in the engine and one leaving the cost pipeline. Each job's
@@ -476,16 +484,21 @@ plane) while the luma arrives. Candidates 5 to 10 start exactly D(N) cycles
 after the last luma beat is accepted, and the result leaves 15 cycles after
 the last row of candidate 10 is read. If the last luma beat is accepted at
 rising edge E, ``res_valid`` is high at edge E + L(N) and at no other edge of
-that job.
+that job. The figures for each size are listed below.
 
-===  ======  =======  ===================================
-N    D(N)    L(N)     Engine cycles of one job (11 N*N/4)
-===  ======  =======  ===================================
-4    72      110      44
-8    72      182      176
-16   196     594      704
-32   772     2,322    2,816
-===  ======  =======  ===================================
+===  ======  ======  =======  ===================================
+N    F(N)    D(N)    L(N)     Engine cycles of one job (11 N*N/4)
+===  ======  ======  =======  ===================================
+4    23      72      110      44
+8    35      72      182      176
+16   65      196     594      704
+32   257     772     2,322    2,816
+===  ======  ======  =======  ===================================
+
+F(N) is the least number of cycles from a job's last neighbour beat to its
+first luma beat (section 8.2, rule 2). It is the larger of 3N + 11 cycles,
+in which the job's lines are read into the reference register file, and
+N*N/4 + 1 cycles, in which its original beats arrive at full rate.
 
 D(N) is the larger of 3N*N/4 + 4 cycles, which lets candidates 0 to 4 finish
 when the luma arrives at full rate, and 72 cycles, which covers the parameter
@@ -502,13 +515,19 @@ a job.
 9.1 Clock domains
 -----------------
 
-``clk`` (1.0 GHz) runs the job input, the engine, the memories and the result
-output. ``hclk`` (400 MHz) runs the AHB-Lite slave and the configuration
-registers. The clocks are asynchronous. The AHB-Lite request passes through the
-block from the south pins to the north pins without a register, and the
-select advances by one position (``ahb_out_sel = {ahb_in_sel[0],
-ahb_in_sel[3:1]}``), so that each of four stacked instances sees its own HSEL
-on ``ahb_in_sel[0]``.
+``clk`` runs the job input, the engine, the memories and the result output.
+``hclk`` runs the AHB-Lite slave and the configuration registers. The clocks
+are asynchronous. The function holds for ``clk`` up to 1.0 GHz and ``hclk``
+up to 400 MHz, the rated frequencies, with an ``hclk`` period of 1 to 16
+``clk`` periods. The upper limit gives the ``hclk`` side an edge at which it
+drops a stale configuration request before the hold-off of section 9.2 ends.
+The lower limit gives the ``clk`` side an edge at which it clears a stale
+status request before the ``hclk`` side first samples it after a reset.
+
+The AHB-Lite request passes through the block from the south pins to the
+north pins without a register, and the select advances by one position
+(``ahb_out_sel = {ahb_in_sel[0], ahb_in_sel[3:1]}``), so that each of four
+stacked instances sees its own HSEL on ``ahb_in_sel[0]``.
 
 9.2 Resets
 ----------
@@ -530,11 +549,13 @@ The request synchronizer on the ``clk`` side of the configuration crossing
 stays in reset until 15 ``clk`` cycles after that side leaves reset, when the
 status crossing's hold-off ends (release 1.1). A request that was in flight
 when a reset fell is dropped by the ``hclk`` side at its first edge after the
-fall, long before then, so it is never taken again. A fresh request is taken
-whenever the hold-off ends, also where ``clk`` starts only after the reset has
-ended. ``job_ready`` therefore rises only once a copy loaded after the reset
-has arrived, 25.0 ns after the reset ends at the latest, as in release 1.0,
-and every job accepted after the reset uses the last written configuration.
+fall, which comes before then at the clocks of section 9.1, so it is never
+taken again. A fresh request is taken whenever the hold-off ends, also where
+``clk`` starts only after the reset has ended. ``job_ready`` therefore rises
+only once a copy loaded after the reset has arrived, and every job accepted
+after the reset uses the last written configuration. At the rated clocks,
+with the fabric domain out of reset, ``job_ready`` rises 25.0 ns after the
+reset ends at the latest.
 It is low after each of the first 20 rising ``clk`` edges after ``rst_n``
 rises: two edges of the reset synchronizer, 15 cycles of hold-off, two edges
 of the request synchronizer, one edge that takes the copy and one that sets
@@ -609,17 +630,19 @@ The holding register changes only between transfers, and a load that has
 started always reads stable data, even when ``hresetn`` falls while the
 request is in flight. The request is dropped while either domain is in reset,
 and the acknowledge likewise. The ``clk`` side's request synchronizer leaves
-reset 15 ``clk`` cycles after the rest of that side (release 1.1). The ``hclk`` side marks the configuration for
-sending after every write to a configuration register and after either
-reset ends.
-``STATUS.cfg_pending`` is high from a write until the copy of that write has
-been acknowledged. The data bits are bounded to 1.0 ns, well inside the
+reset 15 ``clk`` cycles after the rest of that side (release 1.1). The
+``hclk`` side marks the configuration for sending after every write to a
+configuration register and from the assertion of either reset.
+``STATUS.cfg_pending`` is high while the configuration is marked or in
+flight, until the copy that follows the last write or reset has been
+acknowledged. The data bits are bounded to 1.0 ns, well inside the
 two-flop request path.
 
 Status (the job counters) crosses from ``clk`` to ``hclk`` by the same
 scheme in the other direction, with its own holding register, continuously.
 The compute domain's reset state is read from the synchronizer of ``rst_n``
-in ``hclk``, not through the handshake.
+in ``hclk`` through two further ``hclk`` registers, not through the
+handshake, so that the read data changes only after rising ``hclk`` edges.
 
 9.4 Test
 --------
