@@ -201,28 +201,46 @@ drc_coverage:
 # ----------------------------------------------------------------------------
 
 HANDOFF     := build/handoff
+HANDOFF_1_3 := build/handoff_1.3
 HANDOFF_1_2 := build/handoff_1.2
 HANDOFF_1_1 := build/handoff_1.1
 HANDOFF_1_0 := build/handoff_1.0
 
-.PHONY: handoff handoff_1.2 handoff_1.1 handoff_1.0
+.PHONY: handoff handoff_1.3 handoff_1.2 handoff_1.1 handoff_1.0
 
-# Release 1.3: the gated block and its column
-handoff: lp_gds lp_views lp_column
+# Release 1.4: the ECO 3 block and its column
+handoff: eco3_gds eco3_views eco3_column
 	@mkdir -p $(HANDOFF)
 	for mode in func shift; do \
-	    env BUILD_DIR=$(LP_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	    env BUILD_DIR=$(ECO3_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
+	        > $(ECO3_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(ECO3_LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	env BUILD_DIR=$(ECO3_COLUMN_BUILD) BLOCK_LEF=$(ECO3_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	    > $(ECO3_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO3_COLUMN_LOGS)/netlist.log; exit 1; }
+	python3 scripts/handoff.py $(HANDOFF) \
+	    $(ECO3_BUILD)/final.gds=$(BLOCK).gds $(ECO3_BLOCK_LEF) \
+	    $(ECO3_BUILD)/$(BLOCK)_SS.lib $(ECO3_BUILD)/$(BLOCK)_TT.lib $(ECO3_BUILD)/$(BLOCK)_FF.lib \
+	    $(ECO3_BUILD)/final.v=$(BLOCK).v $(ECO3_BUILD)/$(BLOCK).spef \
+	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(ECO3_BUILD)/$(BLOCK)_SS_arrival.tcl $(ECO3_BUILD)/$(BLOCK)_TT_arrival.tcl $(ECO3_BUILD)/$(BLOCK)_FF_arrival.tcl \
+	    $(ECO3_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+
+# Release 1.3: the gated block and its column
+handoff_1.3: lp_gds lp_views lp_column
+	@mkdir -p $(HANDOFF_1_3)
+	for mode in func shift; do \
+	    env BUILD_DIR=$(LP_BUILD) SIGNOFF_MODE=$$mode SDC_OUT=$(HANDOFF_1_3)/$(BLOCK)_$$mode.sdc $(LAYOUT) flow/handoff_sdc.tcl \
 	        > $(LP_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(LP_LOGS)/handoff_$$mode.log; exit 1; }; \
 	done
-	env BUILD_DIR=$(LP_COLUMN_BUILD) BLOCK_LEF=$(LP_BLOCK_LEF) NETLIST_OUT=$(HANDOFF)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
+	env BUILD_DIR=$(LP_COLUMN_BUILD) BLOCK_LEF=$(LP_BLOCK_LEF) NETLIST_OUT=$(HANDOFF_1_3)/$(COLUMN).v $(LAYOUT) flow/column_netlist.tcl \
 	    > $(LP_COLUMN_LOGS)/netlist.log 2>&1 || { tail -20 $(LP_COLUMN_LOGS)/netlist.log; exit 1; }
-	python3 scripts/handoff.py $(HANDOFF) \
+	python3 scripts/handoff.py $(HANDOFF_1_3) \
 	    $(LP_BUILD)/final.gds=$(BLOCK).gds $(LP_BLOCK_LEF) \
 	    $(LP_BUILD)/$(BLOCK)_SS.lib $(LP_BUILD)/$(BLOCK)_TT.lib $(LP_BUILD)/$(BLOCK)_FF.lib \
 	    $(LP_BUILD)/final.v=$(BLOCK).v $(LP_BUILD)/$(BLOCK).spef \
-	    $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF)/$(BLOCK)_shift.sdc \
+	    $(HANDOFF_1_3)/$(BLOCK)_func.sdc $(HANDOFF_1_3)/$(BLOCK)_shift.sdc \
 	    $(LP_BUILD)/$(BLOCK)_SS_arrival.tcl $(LP_BUILD)/$(BLOCK)_TT_arrival.tcl $(LP_BUILD)/$(BLOCK)_FF_arrival.tcl \
-	    $(LP_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF)/$(COLUMN).v
+	    $(LP_COLUMN_BUILD)/final.gds=$(COLUMN).gds $(HANDOFF_1_3)/$(COLUMN).v
 
 # Release 1.2: the ECO 2 block and its column
 handoff_1.2: eco2_gds eco2_views eco2_column
@@ -971,10 +989,13 @@ include scripts/checks.mk
 # Sign-off of both levels from a clean build
 # ============================================================================
 
-.PHONY: signoff signoff_1.2 signoff_1.1 signoff_1.0
+.PHONY: signoff signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0
 
-# Release 1.3 by default; the earlier releases keep their own targets
+# Release 1.4 by default; the earlier releases keep their own targets
 signoff:
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.4
+
+signoff_1.3:
 	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh 1.3
 
 signoff_1.2:

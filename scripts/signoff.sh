@@ -2,11 +2,12 @@
 # ============================================================================
 # signoff.sh : rebuild a release's layouts and sign off its two levels
 # ============================================================================
-# Usage: scripts/signoff.sh [RELEASE]    RELEASE is 1.3 (the default), 1.2, 1.1 or 1.0
+# Usage: scripts/signoff.sh [RELEASE]    RELEASE is 1.4 (the default), 1.3, 1.2, 1.1 or 1.0
 #
 # Builds the chain of layouts that the release stands on (release 1.0's
-# block and column, then ECO 1 on that block, ECO 2 on ECO 1's and the
-# memory clock gates on ECO 2's, each with its column), signs off the
+# block and column, then ECO 1 on that block, ECO 2 on ECO 1's, the memory
+# clock gates on ECO 2's and ECO 3 on the gated block, each with its
+# column), signs off the
 # release's block and then its column with the sign-off command, and runs
 # the release's own checks. Every step runs
 # even after a failure, so that one miss does not hide the others; the
@@ -15,7 +16,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-release=${1:-1.3}
+release=${1:-1.4}
 threads=${THREADS:-8}
 signoff_threads=${SIGNOFF_THREADS:-14}
 results=()
@@ -26,7 +27,8 @@ case $release in
     1.1) block=tumut_cmd_eco1 column=tumut_column_eco1 ;;
     1.2) block=tumut_cmd_eco2 column=tumut_column_eco2 ;;
     1.3) block=tumut_cmd_lp   column=tumut_column_lp ;;
-    *)   echo "signoff.sh: FAIL, no release '$release' (1.3, 1.2, 1.1 or 1.0)"; exit 2 ;;
+    1.4) block=tumut_cmd_eco3 column=tumut_column_eco3 ;;
+    *)   echo "signoff.sh: FAIL, no release '$release' (1.4, 1.3, 1.2, 1.1 or 1.0)"; exit 2 ;;
 esac
 
 step() {
@@ -66,13 +68,17 @@ if [ "$release" != 1.0 ]; then
     step "ECO 1 block layout, GDS and views" make eco_gds eco_views THREADS="$threads"
     step "ECO 1 column netlist, layout, GDS and frozen start" make eco_column eco_column_start THREADS="$threads"
 fi
-if [ "$release" = 1.2 ] || [ "$release" = 1.3 ]; then
+if [ "$release" != 1.0 ] && [ "$release" != 1.1 ]; then
     step "ECO 2 block layout, GDS and views" make eco2_gds eco2_views THREADS="$threads"
     step "ECO 2 column netlist, layout, GDS and frozen start" make eco2_column eco2_column_start THREADS="$threads"
 fi
-if [ "$release" = 1.3 ]; then
+if [ "$release" = 1.3 ] || [ "$release" = 1.4 ]; then
     step "gated block layout, GDS and views" make lp_gds lp_views THREADS="$threads"
     step "gated column netlist, layout, GDS and frozen start" make lp_column lp_column_start THREADS="$threads"
+fi
+if [ "$release" = 1.4 ]; then
+    step "ECO 3 block layout, GDS and views" make eco3_gds eco3_views THREADS="$threads"
+    step "ECO 3 column netlist, layout, GDS and frozen start" make eco3_column eco3_column_start THREADS="$threads"
 fi
 
 # ----------------------------------------------------------------------------
@@ -125,6 +131,22 @@ case $release in
         step "abstract against release 1.2" make lp_lef_check
         step "timing views against release 1.2 (report)" make lp_view_changes
         step "power by unit, kind and clock gate" make lp_power
+        ;;
+    1.4)
+        step "ECO runs against the frozen and the ECO RTL" make eco_counterexamples
+        step "ECO 3 runs against release 1.3's and the ECO 3 RTL" make eco3_counterexamples
+        step "four-state check after reset" make eco3_xcheck
+        step "floorplan and scan chains" make eco3_floorplan_check
+        step "clock trees, cells, views, flat timing, scan shift" make eco3_checks
+        step "feedthrough report" make eco3_column_feedthrough
+        step "hresetn to response path" make eco3_reset_path
+        step "rst_n to job_ready and res_valid" make eco3_reset_output_path
+        step "memory paths against release 1.3" make eco3_memory_paths
+        step "enable paths of the memory clock gates" make eco3_gate_paths
+        step "routed netlist against the ECO 3 RTL" make eco3_equivalence
+        step "abstract against release 1.3" make eco3_lef_check
+        step "timing views against release 1.3 (report)" make eco3_view_changes
+        step "power by unit, kind and clock gate" make eco3_power
         ;;
 esac
 
