@@ -614,7 +614,7 @@ LP_COLUMN_BUILD   := build/$(COLUMN)_lp
 LP_COLUMN_LOGS    := $(LP_COLUMN_BUILD)/logs
 LP_BLOCK_LEF      := $(LP_BUILD)/$(BLOCK).lef
 
-.PHONY: lp lp_sources lp_synth lp_route lp_final lp_gds lp_views lp_column lp_column_start
+.PHONY: lp lp_sources lp_synth lp_route lp_final lp_gds lp_views lp_column_synth lp_column lp_column_start
 
 # The release's block and column
 lp: lp_gds lp_views lp_column lp_column_start
@@ -659,6 +659,16 @@ lp_views: lp_final
 	        --out $(LP_BUILD)/tumut_cmd_$$tag.lib $(LP_BUILD)/tumut_cmd_$${tag}_arrival.tcl -- \
 	        sh -c "env BUILD_DIR=$(LP_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LP_LOGS)/view_$$corner.log 2>&1" || exit 1; \
 	done
+
+# The column's synthesis alone, as lp_column starts, for CI's early checks
+lp_column_synth: lp_sources
+	@mkdir -p $(LP_COLUMN_LOGS) $(LP_COLUMN_BUILD)
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' $(LP_SRC)/rtl/files.f > $(LP_COLUMN_BUILD)/files.f
+	$(STAGE) $(LP_COLUMN_BUILD)/stamps/synth --in $(LP_COLUMN_BUILD)/files.f $(LP_SRC)/rtl/tumut_column.sv \
+	    $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk --out $(LP_COLUMN_BUILD)/synth.v -- \
+	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(LP_COLUMN_BUILD)/files.f $(LP_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
+	        $(LP_COLUMN_BUILD)/synth.v $(LP_COLUMN_BUILD)/reports/synth $(THREADS) > $(LP_COLUMN_LOGS)/synth.log 2>&1 \
+	        || (tail -40 $(LP_COLUMN_LOGS)/synth.log; exit 1)'
 
 # The column of four gated blocks, by the frozen column scripts
 lp_column: lp_sources lp_gds lp_final

@@ -49,6 +49,7 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 22c     gated column, FAIL (tool)  +93.1       0          +21.4   0         n/a    0         130,069    22
 23      release 1.3, gated PASS    +25.4       0          +7.1    0         0      69,190    32,517     23
 23c     release 1.3, gated column  +93.1       0          +21.4   0         n/a    0         130,069    23
+24      column in CI, 1.0 OPEN     n/a         n/a        n/a     n/a       n/a    0         130,069    24
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -98,6 +99,11 @@ Run 23 is release 1.3 from a clean checkout of commit ``1c98966``: the
 chain of eight layouts, both gated levels signed off with the record, the
 own checks, the hand-off and the release runs of both gated levels, with
 run 22's figures.
+
+Run 24 added release 1.3's column to CI, with its testbench runs and its
+early checks, and ran release 1.0's column drc and electrical checks again
+with the column's two pending rows narrowed to their items. Release 1.0's
+block was built again for it, with the route DEF of the earlier builds.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with

@@ -7,13 +7,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BLOCK=tumut_cmd
+COLUMN=tumut_column
 THREADS=${THREADS:-4}
 BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
+# Current release, the suffix of its configurations, make targets and folders
+RELEASE=lp
+
 # Sign-off groups run from the sources. The ECO blocks, the designs under
-# change, carry coverage and mutants as well. Release 1.0's RTL is frozen,
-# so its block and column run the bench alone.
+# change, carry coverage and mutants as well. Release 1.0's block and every
+# column run the bench alone.
 SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
 ECO_GROUPS=${ECO_GROUPS:-lock,design,bench,coverage,mutants}
 COLUMN_GROUPS=${COLUMN_GROUPS:-lock,design,bench}
@@ -27,12 +31,12 @@ step() {
     local start=$SECONDS
     echo "=== $name"
     if ! "$@"; then
-        timings+=("$(printf '%-22s %5d s  FAIL' "$name" $((SECONDS - start)))")
+        timings+=("$(printf '%-30s %5d s  FAIL' "$name" $((SECONDS - start)))")
         printf '%s\n' "${timings[@]}"
         echo "$passed passed, 1 failed"
         exit 1
     fi
-    timings+=("$(printf '%-22s %5d s' "$name" $((SECONDS - start)))")
+    timings+=("$(printf '%-30s %5d s' "$name" $((SECONDS - start)))")
     passed=$((passed + 1))
 }
 
@@ -53,10 +57,8 @@ step "configurations" validate_configurations
 
 step "signoff $BLOCK" signoff run signoff/$BLOCK.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/$BLOCK
-if [ -f signoff/tumut_column.toml ]; then
-    step "signoff tumut_column" signoff run signoff/tumut_column.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
-        --out $SIGNOFF_OUT/tumut_column
-fi
+step "signoff $COLUMN" signoff run signoff/$COLUMN.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/$COLUMN
 
 # The ECO's patched copy of the sources, its bench and its synthesis
 step "ECO sources" make eco_sources
@@ -67,13 +69,15 @@ step "ECO synthesis" make THREADS="$THREADS" eco_synth
 step "signoff ECO early" signoff run signoff/${BLOCK}_eco1.toml --early build/${BLOCK}_eco1/synth.v -j "$THREADS" \
     --out $SIGNOFF_OUT/${BLOCK}_eco1.early
 
-# The gated memories' copy of the sources, the RTL of the current release
-step "gated sources" make lp_sources
-step "signoff ${BLOCK}_lp" signoff run signoff/${BLOCK}_lp.toml --only "$ECO_GROUPS" -j "$THREADS" \
-    --out $SIGNOFF_OUT/${BLOCK}_lp
-step "gated synthesis" make THREADS="$THREADS" lp_synth
-step "signoff gated early" signoff run signoff/${BLOCK}_lp.toml --early build/${BLOCK}_lp/synth.v -j "$THREADS" \
-    --out $SIGNOFF_OUT/${BLOCK}_lp.early
+# The current release's copy of the sources, its block and its column
+step "$RELEASE sources" make ${RELEASE}_sources
+step "signoff ${BLOCK}_$RELEASE" signoff run signoff/${BLOCK}_$RELEASE.toml --only "$ECO_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_$RELEASE
+step "signoff ${COLUMN}_$RELEASE" signoff run signoff/${COLUMN}_$RELEASE.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
+    --out $SIGNOFF_OUT/${COLUMN}_$RELEASE
+step "$RELEASE synthesis" make THREADS="$THREADS" ${RELEASE}_synth
+step "signoff $RELEASE early" signoff run signoff/${BLOCK}_$RELEASE.toml --early build/${BLOCK}_$RELEASE/synth.v -j "$THREADS" \
+    --out $SIGNOFF_OUT/${BLOCK}_$RELEASE.early
 
 # ----------------------------------------------------------------------------
 # Layout through placement, in a build folder of its own
@@ -87,15 +91,22 @@ step "signoff early" signoff run signoff/$BLOCK.toml --early "$BUILD/place.def" 
     --out $SIGNOFF_OUT/$BLOCK.early
 
 # ----------------------------------------------------------------------------
-# Column, early, on its synthesized netlist and views of the placed block
+# Columns, early, on their synthesized netlists and views of the placed block
 # ----------------------------------------------------------------------------
 
-if [ -f signoff/tumut_column.toml ]; then
-    step "placed block views" make BUILD="$BUILD" THREADS="$THREADS" placed_views
-    step "column netlist" make THREADS="$THREADS" column_synth
-    step "signoff column early" signoff run signoff/tumut_column.toml --early build/tumut_column/synth.v \
-        -D block_views="$BUILD" -j "$THREADS" --out $SIGNOFF_OUT/tumut_column.early
-fi
+step "placed block views" make BUILD="$BUILD" THREADS="$THREADS" placed_views
+step "column netlist" make THREADS="$THREADS" column_synth
+step "signoff column early" signoff run signoff/$COLUMN.toml --early build/$COLUMN/synth.v \
+    -D block_views="$BUILD" -j "$THREADS" --out $SIGNOFF_OUT/$COLUMN.early
+
+# The current release is an ECO of a routed block, and CI places only
+# release 1.0's RTL. Its column's early checks therefore read the views of
+# release 1.0's placed block, whose ports and pins are the same. Paths
+# through logic that the ECOs changed are judged only by the whole run
+# (make signoff).
+step "$RELEASE column netlist" make THREADS="$THREADS" ${RELEASE}_column_synth
+step "signoff $RELEASE column early" signoff run signoff/${COLUMN}_$RELEASE.toml --early build/${COLUMN}_$RELEASE/synth.v \
+    -D block_views="$BUILD" -j "$THREADS" --out $SIGNOFF_OUT/${COLUMN}_$RELEASE.early
 
 printf '%s\n' "${timings[@]}"
 echo "$passed passed, 0 failed"
