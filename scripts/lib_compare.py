@@ -12,9 +12,10 @@ it lies. The library header before the cell (units and table templates) is
 not compared line by line: the view script writes one template for each
 set of table indices that the cell uses, so their count can change with the
 numbers alone; the header's template counts are printed. For the same
-reason a table may be written on other index points: its line shapes must
-agree, and its numbers, which then do not pair, are left out of the largest
-changes and counted. A report: it fails
+reason a table may be written on other index points, with other numbers
+of rows: a statement that runs over several lines (a table's values) is
+compared as one line, its shape must agree, and its numbers, which then do
+not pair, are left out of the largest changes and counted. A report: it fails
 only where the two cells differ in anything but their numbers, since line by
 line comparison then means nothing, or where a file has no cell.
 """
@@ -27,8 +28,23 @@ CLOCK_PINS = ("clk", "hclk")
 
 
 def shape(line):
-    """A line with each list of numbers replaced by one mark."""
-    return re.sub(r"#(?:,#)*", "#", NUMBER.sub("#", line))
+    """A line with each list of numbers, and each list of rows, replaced by one mark."""
+    marked = re.sub(r"#(?:,#)*", "#", NUMBER.sub("#", line))
+    return re.sub(r'"#"(?:,\s*"#")*', '"#"', marked)
+
+
+def statements(lines):
+    """Lines with each backslash continuation joined to the line after it."""
+    joined, pending = [], ""
+    for line in lines:
+        if line.rstrip().endswith("\\"):
+            pending += line.rstrip()[:-1].strip() if pending else line.rstrip()[:-1]
+            continue
+        joined.append(pending + line.strip() if pending else line)
+        pending = ""
+    if pending:
+        joined.append(pending)
+    return joined
 
 
 def split_cell(path, lines):
@@ -46,12 +62,13 @@ def main():
     new = open(sys.argv[2]).read().splitlines()
     old_header, old = split_cell(sys.argv[1], old)
     new_header, new = split_cell(sys.argv[2], new)
+    old, new = statements(old), statements(new)
     templates = [sum(1 for line in header if re.match(r"\s*lu_table_template\s*\(", line))
                  for header in (old_header, new_header)]
     print(f"lib_compare: header of {len(old_header)} and {len(new_header)} lines, "
           f"{templates[0]} and {templates[1]} table templates (not compared)")
     if len(old) != len(new):
-        sys.exit(f"FAIL lib_compare: cells of {len(old)} lines against {len(new)}; the views differ in structure")
+        sys.exit(f"FAIL lib_compare: cells of {len(old)} statements against {len(new)}; the views differ in structure")
 
     worst = {}
     reshaped = set()
@@ -86,7 +103,7 @@ def main():
             if abs(change) > abs(worst.get(group, (0.0,))[0]):
                 worst[group] = (change, pin, timing_type)
 
-    print(f"lib_compare: {sys.argv[1]} against {sys.argv[2]}: {changed_lines} of {len(old)} lines changed")
+    print(f"lib_compare: {sys.argv[1]} against {sys.argv[2]}: {changed_lines} of {len(old)} statements changed")
     for group in sorted(worst):
         change, where, kind = worst[group]
         place = "the cell" if group == "area" else f"pin {where}, {kind}"
