@@ -218,8 +218,9 @@ figure = "power_mw"
 max    = 59.1
 
 # Bounds of the ECO plan: the 249 cells of the edits, no other cell moved,
-# and the 363 nets on the changed pins with a quarter more for neighbours
-# that the router rips up
+# and the 363 nets on the changed pins with as many again for neighbours
+# that the router takes up (release 1.3's gates rerouted 2.8 times their
+# own nets)
 [[goal]]
 figure = "cells_added"
 max    = 249
@@ -230,4 +231,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 450
+max    = 726
