@@ -802,7 +802,7 @@ ECO3_NEW_FLOPS    := u_job_input.header_waiting u_engine.result_counted \
 ECO3_ENDPOINTS    := u_job_input.ready ahb_rsp_hrdata[0] $(ECO3_NEW_FLOPS) \
                      $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_engine.headers_accepted[$(bit)] u_engine.results_sent[$(bit)])
 
-.PHONY: eco3 eco3_sources eco3_synth eco3_final eco3_gds eco3_views eco3_column eco3_column_start
+.PHONY: eco3 eco3_sources eco3_synth eco3_final eco3_gds eco3_views eco3_column_synth eco3_column eco3_column_start
 
 eco3_sources:
 	$(STAGE) $(ECO3_SRC)/stamp --in $(ECO3_PATCHES) $(ECO_ORIGINALS) scripts/eco_sources.sh \
@@ -850,8 +850,8 @@ eco3_views: eco3_final
 	        sh -c "env BUILD_DIR=$(ECO3_BUILD) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO3_LOGS)/view_$$corner.log 2>&1" || exit 1; \
 	done
 
-# The column of four ECO 3 blocks, by the frozen column scripts
-eco3_column: eco3_sources eco3_gds eco3_final
+# The column's synthesis alone, for CI's early checks
+eco3_column_synth: eco3_sources
 	@mkdir -p $(ECO3_COLUMN_LOGS) $(ECO3_COLUMN_BUILD)
 	sed 's|^rtl/|$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/rtl/files.f > $(ECO3_COLUMN_BUILD)/files.f
 	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/synth --in $(ECO3_COLUMN_BUILD)/files.f $(ECO3_SRC)/rtl/tumut_column.sv \
@@ -859,6 +859,9 @@ eco3_column: eco3_sources eco3_gds eco3_final
 	    sh -c '$(SYNTHESIZE_COLUMN) $(COLUMN) $(BLOCK) $(ECO3_COLUMN_BUILD)/files.f $(ECO3_SRC)/rtl/tumut_column.sv $(COLUMN_SDC) \
 	        $(ECO3_COLUMN_BUILD)/synth.v $(ECO3_COLUMN_BUILD)/reports/synth $(THREADS) > $(ECO3_COLUMN_LOGS)/synth.log 2>&1 \
 	        || (tail -40 $(ECO3_COLUMN_LOGS)/synth.log; exit 1)'
+
+# The column of four ECO 3 blocks, by the frozen column scripts
+eco3_column: eco3_column_synth eco3_gds eco3_final
 	$(STAGE) $(ECO3_COLUMN_BUILD)/stamps/layout --in $(ECO3_COLUMN_BUILD)/synth.v $(ECO3_BLOCK_LEF) flow/column.tcl \
 	    --out $(ECO3_COLUMN_BUILD)/final.def $(ECO3_COLUMN_BUILD)/final.odb -- \
 	    sh -c 'env BUILD_DIR=$(ECO3_COLUMN_BUILD) BLOCK_LEF=$(ECO3_BLOCK_LEF) $(LAYOUT) flow/column.tcl > $(ECO3_COLUMN_LOGS)/layout.log 2>&1 \

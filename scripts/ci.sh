@@ -13,7 +13,7 @@ BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
 # Current release, the suffix of its configurations, make targets and folders
-RELEASE=lp
+RELEASE=eco3
 
 # Sign-off groups run from the sources. The ECO blocks, the designs under
 # change, carry coverage and mutants as well. Release 1.0's block and every
