@@ -232,10 +232,13 @@ Resets). What each reset does on its own is listed below.
    * - ``rst_n``
      - Every job inside the block is dropped, and its result never appears.
        ``job_ready`` and ``res_valid`` are low. The AHB-Lite slave works as
-       usual, and ``STATUS.compute_reset`` reads 1.
+       usual. ``STATUS.cfg_pending`` reads 1 from the first rising ``hclk``
+       edge after the fall and ``STATUS.compute_reset`` from the second
+       (interface, section 3).
      - The configuration is sent again from the registers, and ``job_ready``
        rises once the copy has arrived. Beats are then accepted and dropped
-       up to the next header.
+       up to the next header. ``STATUS.compute_reset`` reads 0 from the
+       fourth rising ``hclk`` edge after the rise.
    * - ``hresetn``
      - Every transfer addressed to the block ends with a two-cycle ERROR
        response. The registers return to their defaults. Jobs keep flowing
@@ -258,11 +261,14 @@ job must be sent whole from its header.
 After ``hresetn`` rises, a transfer whose address phase is sampled at or
 before the second rising ``hclk`` edge ends in ERROR. Transfers sampled from
 the third edge on complete normally (interface, section 4.2 Where requests
-meet). ``STATUS.cfg_pending`` reads 1 until the defaults have reached the
-``clk`` domain, and a job whose header is accepted after it falls uses them.
+meet). ``STATUS.cfg_pending`` reads 1 until the copy of the defaults has
+been acknowledged, at most 31 ns after the rise at the rated clocks
+(interface, section 3), and a job whose header is accepted after it falls
+uses them.
 
 The column testbench brings the column up as follows. Every ``hresetn_k`` is
-released in turn, ``STATUS`` of every block must then read 0x3, and every
+released in turn, ``STATUS`` of every block must then read 0x3 (each
+``rst_n_k`` having been low for at least two rising ``hclk`` edges), and every
 ``rst_n_k`` is released in turn.
 
 4.3 Reset pulses
@@ -298,6 +304,46 @@ fell completed with OKAY and was lost (finding R5, 13,000 of 162,500).
 
 In test mode the reset synchronizers hold both domains out of reset, and the
 shift mode holds both reset pins inactive (section 7).
+
+4.4 Resetting one block alone
+-----------------------------
+
+``job_ready`` and ``res_valid`` fall with ``rst_n`` without a clock, through
+the asynchronous clear of its synchronizer (interface, section 4.2), so that
+no port takes a transfer while the logic behind it is in reset. The
+constraints time ``rst_n`` only to the synchronizers (section 5.1), the
+sign-off timing leaves the clear arcs untimed, and the timing views carry no
+arc from ``rst_n``. A timer session with the clear arcs timed (``make
+eco3_reset_output_path``, run 25) gives the delays below, in ps from the
+``rst_n`` pin.
+
+======================  ===========  ============  ===========  ============
+Path                    SS longest   SS shortest   FF longest   FF shortest
+======================  ===========  ============  ===========  ============
+``rst_n`` to job_ready  612.9        514.6         328.8        277.6
+``rst_n`` to res_valid  549.4        464.5         292.0        248.1
+======================  ===========  ============  ===========  ============
+
+An ``rst_n`` fall inside the sampling window of the job source or of the
+rate-distortion stage changes ``job_ready`` or ``res_valid`` there, and a
+result whose cycle the fall cuts short can then be taken by only part of the
+receiver's registers. A chip that resets one block while its neighbours run
+must keep such a fall out of those windows in one of two ways:
+
+- Drive the block's ``rst_n`` from a register on the block's ``clk``, so that
+  the paths above meet the neighbours' capture within the port budgets of
+  section 5.1. The budgets leave 570 ps inside the block for ``job_ready``
+  and 520 ps for ``res_valid``, counted from the mean ``clk`` arrival, after
+  the 30 ps setup uncertainty. At FF the paths fit with room for the
+  register's clock-to-output and the wire to the pin. At SS they do not, even
+  for an ``rst_n`` that reaches the pin at the mean ``clk`` arrival, so this
+  way is not available at the signed-off corner.
+- Assert ``rst_n`` only while the source holds ``job_valid`` low and the
+  receiver ignores ``res_valid``. This is the way that holds at every corner.
+
+The shortest paths need no care: the receivers' hold is checked with 0 ps
+outside the block, and ``job_ready`` and ``res_valid`` fall at least 248 ps
+after ``rst_n`` does.
 
 5. Timing
 =========
@@ -816,3 +862,71 @@ clock pin, meets by 93.1 ps (95.2 ps in release 1.2).
 The pins, the outline, the supply straps and the column's layout did not
 change, so a chip placed with release 1.2 takes release 1.3 without a
 change of its floorplan or routing to the block.
+
+13. Release 1.4
+===============
+
+Release 1.4 is release 1.3's layout with a functional ECO (ECO 3) that
+mends three behaviours at the ports. The ports, pins, outline, abstract and
+column layout do not change. ``make handoff`` builds its views into
+build/handoff, and ``make handoff_1.3`` those of release 1.3.
+
+- A job's last original beat is accepted at once when the source pauses
+  just before it. Release 1.3 held it until the previous job's engine had
+  issued its last row (specification, section 8.2, rule 3).
+- ``JOB_COUNT`` returns the counts of one ``clk`` edge. Release 1.3 paired
+  a header count two edges late with a result count of the current edge
+  (interface, section 3).
+- ``ahb_rsp_hrdata`` changes only after rising ``hclk`` edges.
+  ``STATUS.compute_reset`` is read through two ``hclk`` registers, so it
+  rises up to two ``hclk`` edges after ``rst_n`` falls. In release 1.3 an
+  ``rst_n`` fall changed the read data between edges.
+
+The ECO adds 249 cells, four of them scan flops, removes 110, moves none and
+reroutes 580 nets (run 25). Two of the new flops are on ``clk`` chain 5 and
+two on the ``hclk`` chain 7, which now hold 2,194 and 300 flops, and no
+chain changes its inversion. What changed in the views is listed below
+(``make eco3_lef_check`` and ``make eco3_view_changes``, run 25).
+
+=============================  ==============================================================
+File                           Release 1.4 against release 1.3
+=============================  ==============================================================
+tumut_cmd.lef                  unchanged, byte for byte
+tumut_cmd.gds                  the cones of the changed registers and the four flops placed
+                               in gaps near their logic, 300 fill cells under them removed
+                               and the gaps filled, and the wires of 580 nets; pins,
+                               memories and supply straps unchanged
+tumut_cmd.v, tumut_cmd.spef    the same edits
+tumut_cmd_SS/TT/FF.lib         area +11.752 um2; ``job_valid`` setup up to 246.6 ps longer
+                               at SS, since the input now also reaches the ready register
+                               through the prediction of the first luma beat; the ``hclk``
+                               pin's maximum clock tree path 2.4 ps longer at SS, to a new
+                               status flop; two to eight tables written on other index
+                               points
+tumut_cmd_*_arrival.tcl        mean ``clk`` arrival within 0.03 ps of release 1.3's, mean
+                               ``hclk`` arrival 0.26 ps later at SS (0.20 TT, 0.16 FF)
+tumut_cmd_func/shift.sdc       the same constraints, written from the ECO 3 block
+tumut_column.gds               the same column with the ECO 3 block's GDS
+=============================  ==============================================================
+
+Timing. The block's worst setup slack is +25.2 ps and its worst hold slack
+at FF +7.1 ps, on the same paths as in release 1.3 (run 25). ``job_valid``
+meets its 400 ps budget by 105.9 ps at SS (343.8 ps in release 1.3), on the
+path into the ready register. The memory and gate-enable paths keep release
+1.3's margins (``make eco3_memory_paths`` and ``make eco3_gate_paths``). The
+``clk`` skew over every sink is 79.0 ps at SS, 56.9 at TT and 45.6 at FF, and
+the ``hclk`` skew 8.3, 4.9 and 3.0 ps, with a new status flop as the latest
+``hclk`` sink at 139.1 ps at SS. The column meets its timing through the
+views by 87.6 ps for setup and 21.3 ps for hold, and flat timing gives hold
++8.4 ps at FF.
+
+Power. The block draws 49.58 mW and the column 198.31 mW on the sustained
+workload (49.56 and 198.26 mW in release 1.3), estimates on the memories'
+abstract views as before.
+
+Resets. The delays from ``rst_n`` to ``job_ready`` and ``res_valid`` of
+section 4.4 are those of this layout. On release 1.3's layout the same
+session gives 610.6 ps and 521.8 ps at SS at the longest (335.0 and
+279.0 ps at FF). ``res_valid`` is 27.6 ps later at SS in release 1.4, since
+its net now also feeds the new result flop of the job counter, so the
+conclusion of section 4.4 holds for releases 1.3 and 1.4 alike.
