@@ -50,6 +50,8 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 23      release 1.3, gated PASS    +25.4       0          +7.1    0         0      69,190    32,517     23
 23c     release 1.3, gated column  +93.1       0          +21.4   0         n/a    0         130,069    23
 24      column in CI, 1.0 OPEN     n/a         n/a        n/a     n/a       n/a    0         130,069    24
+25      ECO 3 block, FAIL (goal)   +25.2       0          +7.1    0         0      68,966    32,517     25
+25c     ECO 3 column, FAIL (tool)  +87.6       0          +21.3   0         n/a    0         130,069    25
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -104,6 +106,12 @@ Run 24 added release 1.3's column to CI, with its testbench runs and its
 early checks, and ran release 1.0's column drc and electrical checks again
 with the column's two pending rows narrowed to their items. Release 1.0's
 block was built again for it, with the route DEF of the earlier builds.
+
+Run 25 laid ECO 3 (the input pipeline's last original beat, the job
+counters' snapshot and the status bit's retiming) into release 1.3's routed
+block and signed off both levels without the record. The block failed only
+its bound of rerouted nets, 580 against 450, which was then set to 726; the
+column failed only on its two 'tool:' items and on the block's failed run.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
