@@ -593,7 +593,8 @@ Both are limits of the sign-off command and stand in signoff/pending with a
      - Reason
      - Stand-in
    * - ``drc``, rule M4.W.3
-     - 23,087 markers (runs 10, 13 and 14)
+     - 23,087 markers (runs 10, 13 and 14, and every later column to run
+       25)
      - Every marker lies inside a memory outline, on the memories' LEF shapes
        that the block's GDS carries. The block's own run takes the memories
        as black boxes.
@@ -601,7 +602,7 @@ Both are limits of the sign-off command and stand in signoff/pending with a
        draw or in three further seeds (run 12). The column's own checks of
        pins, seams and straps pass.
    * - ``electrical``, ``port_buffers``
-     - 1,226 ports (runs 10, 13 and 14)
+     - 1,226 ports (runs 10, 13 and 14, and every later column to run 25)
      - The command sees no cell inside the block's timing view, so each
        column port seems to meet logic with no buffer.
      - Each column port joins exactly one block pin, which the column pin
@@ -613,6 +614,10 @@ inside the memory outlines.
 
 9.2 Resets
 ----------
+
+In releases 1.3 and 1.4, the layouts measured, ``rst_n`` reaches
+``job_ready`` and ``res_valid`` at SS later than the port budgets allow for
+a neighbour's capture in the same cycle (section 4.4).
 
 In release 1.1 an ``hresetn`` fall just before the rising ``hclk`` edge that
 ends a write's data phase is outside the specification (section 4.3). In
@@ -661,6 +666,11 @@ gates. A gate whose enable is stuck at 1 clocks its memory in every cycle:
 no port changes, only the power, which the power goal bounds; one stuck at
 0 never clocks it, so no job could read what it wrote. Both follow from
 reasoning; neither was drawn or run as a mutant.
+
+Release 1.4's block leaves survivors 11, 18, 90 and 110 and catches 93% of
+all mutants and 90% of the control draw (run 25). Survivor 13 is caught
+again. Its column leaves survivors 20, 23, 93, 97 and 107 and catches 93%
+and 85%, as release 1.3's.
 
 9.4 DRC coverage
 ----------------
