@@ -15,9 +15,9 @@ SIGNOFF_OUT=build/signoff_ci
 # Current release, the suffix of its configurations, make targets and folders
 RELEASE=eco3
 
-# Sign-off groups run from the sources. The ECO blocks, the designs under
-# change, carry coverage and mutants as well. Release 1.0's block and every
-# column run the bench alone.
+# Sign-off groups run from the sources. The current release's block, the
+# design under change, carries coverage and mutants as well. The blocks of
+# releases 1.0 and 1.1 and every column run the bench alone.
 SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench}
 ECO_GROUPS=${ECO_GROUPS:-lock,design,bench,coverage,mutants}
 COLUMN_GROUPS=${COLUMN_GROUPS:-lock,design,bench}
@@ -62,7 +62,7 @@ step "signoff $COLUMN" signoff run signoff/$COLUMN.toml --only "$COLUMN_GROUPS" 
 
 # The ECO's patched copy of the sources, its bench and its synthesis
 step "ECO sources" make eco_sources
-step "signoff ${BLOCK}_eco1" signoff run signoff/${BLOCK}_eco1.toml --only "$ECO_GROUPS" -j "$THREADS" \
+step "signoff ${BLOCK}_eco1" signoff run signoff/${BLOCK}_eco1.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/${BLOCK}_eco1
 step "ECO counterexamples" make eco_counterexamples
 step "ECO synthesis" make THREADS="$THREADS" eco_synth
