@@ -22,6 +22,7 @@ out=build/drc_screen
 mkdir -p "$out"
 case $level in
     tumut_cmd)    definition=build/tumut_cmd/final.def ;;
+    tumut_cmd_eco3) definition=build/tumut_cmd_eco3/final.def ;;
     tumut_column) definition="build/tumut_column/final.def --block-def build/tumut_cmd/final.def" ;;
     *) echo "drc_screen: FAIL, unknown level $level" >&2; exit 1 ;;
 esac
