@@ -41,6 +41,20 @@ tumut_cmd_eco2,setup_slack_ns,0.025427
 tumut_cmd_eco2,synth_cells,69271
 tumut_cmd_eco2,timed_endpoints,64542
 tumut_cmd_eco2,wire_length_um,571470
+tumut_cmd_eco3,bench_job_cycles_16x16,707
+tumut_cmd_eco3,cell_area_um2,13617
+tumut_cmd_eco3,core_area_um2,32118.2
+tumut_cmd_eco3,die_area_um2,32517.4
+tumut_cmd_eco3,excepted_endpoints,678
+tumut_cmd_eco3,exceptions,13
+tumut_cmd_eco3,hold_slack_ns,0.007123
+tumut_cmd_eco3,max_delays_ns,5.88324
+tumut_cmd_eco3,period_ns,1
+tumut_cmd_eco3,power_mw,49.5765
+tumut_cmd_eco3,setup_slack_ns,0.025244
+tumut_cmd_eco3,synth_cells,68966
+tumut_cmd_eco3,timed_endpoints,63865
+tumut_cmd_eco3,wire_length_um,574160
 tumut_cmd_lp,bench_job_cycles_16x16,707
 tumut_cmd_lp,cell_area_um2,13605.3
 tumut_cmd_lp,core_area_um2,32118.2
@@ -97,6 +111,20 @@ tumut_column_eco2,setup_slack_ns,0.095166
 tumut_column_eco2,synth_cells,0
 tumut_column_eco2,timed_endpoints,2678
 tumut_column_eco2,wire_length_um,183.396
+tumut_column_eco3,bench_job_cycles_16x16,707
+tumut_column_eco3,cell_area_um2,0
+tumut_column_eco3,core_area_um2,130069
+tumut_column_eco3,die_area_um2,130069
+tumut_column_eco3,excepted_endpoints,126
+tumut_column_eco3,exceptions,9
+tumut_column_eco3,hold_slack_ns,0.021333
+tumut_column_eco3,max_delays_ns,3.3827
+tumut_column_eco3,period_ns,1
+tumut_column_eco3,power_mw,198.306
+tumut_column_eco3,setup_slack_ns,0.087649
+tumut_column_eco3,synth_cells,0
+tumut_column_eco3,timed_endpoints,2678
+tumut_column_eco3,wire_length_um,183.396
 tumut_column_lp,bench_job_cycles_16x16,707
 tumut_column_lp,cell_area_um2,0
 tumut_column_lp,core_area_um2,130069
