@@ -52,6 +52,8 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 24      column in CI, 1.0 OPEN     n/a         n/a        n/a     n/a       n/a    0         130,069    24
 25      ECO 3 block, FAIL (goal)   +25.2       0          +7.1    0         0      68,966    32,517     25
 25c     ECO 3 column, FAIL (tool)  +87.6       0          +21.3   0         n/a    0         130,069    25
+26      release 1.4, ECO 3 PASS    +25.2       0          +7.1    0         0      68,966    32,517     26
+26c     release 1.4, ECO 3 column  +87.6       0          +21.3   0         n/a    0         130,069    26
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -112,6 +114,11 @@ counters' snapshot and the status bit's retiming) into release 1.3's routed
 block and signed off both levels without the record. The block failed only
 its bound of rerouted nets, 580 against 450, which was then set to 726; the
 column failed only on its two 'tool:' items and on the block's failed run.
+
+Run 26 is release 1.4 from a clean checkout of commit ``ee7171d``: the
+chain of ten layouts, both ECO 3 levels signed off with the record, the own
+checks, the hand-off and the release runs of both ECO 3 levels, with run
+25's figures.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
