@@ -703,6 +703,14 @@ judged 123 of them, and 305 windows in all (88.4%), with no marker (run 22,
 ``u_orig_ram_1`` and ``u_dsy_ram_0``, where only wires above the macros
 changed; no seed draws a window there, so they have not been judged.
 
+On release 1.4's block, the cones, flops, fill and the 580 nets whose wires
+changed lie in 44 windows along the west edge and the north-west. The
+sign-off run and nine further seeds judged 41 of them, and 253 windows in
+all (73.3%), with no marker (run 25, ``make eco3_drc_squares``). The other
+three overlap ``u_orig_ram_0``, where no seed draws a window, and one of
+them holds new cells beside the memory's west edge, so they have not been
+judged.
+
 10. Release 1.1
 ===============
 

@@ -247,4 +247,24 @@ compares each multi-line table as one statement.
 =============================
 
 ``make eco3_drc_squares`` finds 44 changed grid squares, along the west
-edge and the north-west, of which the block's whole run judged 9.
+edge and the north-west, where the new cones were placed and their nets
+routed. The block's whole run judged 9 of them. Eight seeds chosen from the
+windows that run 19 screened (137 143 148 135 140 144 150 157) judged 31
+more, and the screen of twenty further seeds on this block (159 to 178,
+runs/25_screened.squares, written by scripts/drc_screen.sh) found one more
+square in seed 176, which then judged it:
+
+::
+
+    drc/tumut_cmd_eco3_seed176           pass           69     4        0        0        0   113898
+    union: 253 of 345 windows (73.3%), grid 23 x 15 of 9.917 x 9.504 um
+    drc_coverage: PASS, no run of the block marks a judged rule
+    judged: 41 of the 44 changed squares
+    not judged: 2,9 2,10 3,10
+
+No run marked a judged rule. The three squares left overlap ``u_orig_ram_0``
+(3,10 lies wholly over it, 2,9 and 2,10 half), and none of the 45 screened
+seeds draws a window there. Square 2,10 holds new cells of the
+``job_valid`` cone beside the memory's west edge, so those cells and their
+wires have not been judged by the deck. ``make eco3_drc_squares`` fails on
+the three, and they stay listed as open.
