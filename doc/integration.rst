@@ -385,6 +385,10 @@ Clock       Period      Shift mode period   Setup uncertainty    Hold uncertaint
 ``hclk``    2.5 ns      10 ns               75 ps                10 ps
 ==========  ==========  ==================  ===================  ==================
 
+The function holds for ``clk`` up to 1.0 GHz and ``hclk`` up to 400 MHz,
+with an ``hclk`` period of 1 to 16 ``clk`` periods (specification, section
+9.1).
+
 5.2 Request through the column
 ------------------------------
 
