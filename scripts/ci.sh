@@ -8,7 +8,10 @@ cd "$(dirname "$0")/.."
 
 BLOCK=tumut_cmd
 COLUMN=tumut_column
-THREADS=${THREADS:-4}
+# Eight threads where the runner has them: the current block's coverage and
+# mutants take 540 s at eight and 1,110 s at four
+cores=$(nproc)
+THREADS=${THREADS:-$((cores < 8 ? cores : 8))}
 BUILD=build/ci/$BLOCK
 SIGNOFF_OUT=build/signoff_ci
 
