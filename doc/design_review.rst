@@ -143,16 +143,18 @@ patch applied to a copy of the frozen RTL.
      - Resolution
      - Covered by
    * - R4
-     - An ``rst_n`` pulse of 0.45 ns or less that spans no ``clk`` edge,
-       falling while a configuration copy is in flight: the compute side
-       leaves reset before the ``hclk`` side drops the request and takes the
-       old copy again, so ``job_ready`` rises early and a job may run with a
-       configuration older than the last write (604 of 84,000 probe trials).
-     - Release 1.0 asked each reset to stay asserted across a rising edge
-       of its own clock. Release 1.1 (and 1.2, which keeps its RTL): the
-       ``clk`` side's request synchronizer is held in reset, at its reset
-       values of release 1.0, until 15 ``clk`` cycles after that side
-       leaves reset (the status crossing's settle count). The ``hclk`` side
+     - At the rated clocks, an ``rst_n`` pulse of 0.45 ns or less that
+       spans no ``clk`` edge, falling while a configuration copy is in
+       flight: the compute side leaves reset before the ``hclk`` side drops
+       the request and takes the old copy again, so ``job_ready`` rises
+       early and a job may run with a configuration older than the last
+       write (604 of 84,000 probe trials).
+     - Release 1.0 needs each reset asserted across a rising edge of its
+       own clock, and ``rst_n`` also across a rising ``hclk`` edge at
+       clocks other than the rated ones. Release 1.1 (and 1.2, which keeps
+       its RTL): the ``clk`` side's request synchronizer is held in reset,
+       at its reset values of release 1.0, until 15 ``clk`` cycles after
+       that side leaves reset (the status crossing's settle count). The ``hclk`` side
        drops a request raised before the reset within one ``hclk`` cycle,
        so the old copy is never taken again, and the pulse rule is dropped.
        The first form of the patch reset the synchronizer and acknowledge

@@ -296,11 +296,13 @@ may change inside the master's setup window. A fabric that must know the
 fate of every write should assert ``hresetn`` away from that edge, or hold
 off writes to the block before it resets the block alone.
 
-Release 1.0 asked each reset to stay asserted across a rising edge of its own
-clock. There, an ``rst_n`` pulse of 0.45 ns or less that spans no ``clk``
-edge could let the old copy be taken again (review finding R4, 604 of 84,000
-probe trials), and a write whose data phase was under way when ``hresetn``
-fell completed with OKAY and was lost (finding R5, 13,000 of 162,500).
+Release 1.0 needs each reset asserted across a rising edge of its own clock,
+and ``rst_n`` also across a rising ``hclk`` edge at clocks other than the
+rated ones (specification, section 9.2, last table). There, at the rated
+clocks, an ``rst_n`` pulse of 0.45 ns or less that spans no ``clk`` edge lets
+the old copy be taken again (review finding R4, 604 of 84,000 probe trials),
+and a write whose data phase is under way when ``hresetn`` falls completes
+with OKAY and is lost (finding R5, 13,000 of 162,500).
 
 In test mode the reset synchronizers hold both domains out of reset, and the
 shift mode holds both reset pins inactive (section 7).
@@ -625,9 +627,10 @@ a neighbour's capture in the same cycle (section 4.4).
 
 In release 1.1 an ``hresetn`` fall just before the rising ``hclk`` edge that
 ends a write's data phase is outside the specification (section 4.3). In
-release 1.0 an ``rst_n`` pulse that spans no ``clk`` edge is outside it
-(finding R4), and a write whose data phase is under way when ``hresetn``
-falls is lost although it completes with OKAY (finding R5).
+release 1.0 a reset pulse that breaks its pulse rule (specification, section
+9.2, last table) is outside it (finding R4), and a write whose data phase is
+under way when ``hresetn`` falls is lost although it completes with OKAY
+(finding R5).
 
 9.3 Surviving mutants
 ---------------------

@@ -179,7 +179,9 @@ Job beat in the first cycle after ``rst_n`` rises           not accepted; ``job_
 Job beat while ``hresetn`` is low                           accepted as usual, with the copy in effect in ``clk``
 ``rst_n`` while jobs are inside                             all are dropped; their results never appear
 ``rst_n`` pulse of 50 ps or more while a copy is in         ``job_ready`` rises only after a copy loaded after the pulse has
-flight, with or without a ``clk`` edge inside it            arrived (release 1.1). Release 1.0 asked each reset to span a
-                                                            rising edge of its clock; under 0.5 ns without one, the old
-                                                            copy could be taken again
+flight, with or without a ``clk`` edge inside it            arrived (release 1.1). Release 1.0 needs each reset to span a
+                                                            rising edge of its clock, and ``rst_n`` also a rising ``hclk``
+                                                            edge at clocks other than the rated ones; at the rated clocks,
+                                                            under 0.5 ns without a ``clk`` edge, the old copy may be taken
+                                                            again
 ==========================================================  ===============================================================

@@ -562,11 +562,11 @@ of the request synchronizer, one edge that takes the copy and one that sets
 ``job_ready``'s register. At 1.0 GHz the fabric side's request comes later,
 and ``job_ready`` first rose after the 22nd to 24th edge in the column
 testbench's ``ready_holdoff`` run. All this holds for an ``rst_n`` pulse of
-any width from 50 ps, with or without a ``clk`` edge inside it, so the pulse rule of release 1.0 (each
-reset asserted across a rising edge of its own clock) is not needed in release
-1.1. A pulse shorter than the minimum pulse width of the synchronizers' reset
-pins in the library (16 to 33 ps) is outside the specification, because it
-may leave them unreset.
+any width from 50 ps, with or without a ``clk`` edge inside it, so release
+1.0's reset pulse rule (table below) is not needed in release 1.1. A pulse
+shorter than the minimum pulse width of the synchronizers' reset pins in the
+library (16 to 33 ps) is outside the specification, because it may leave them
+unreset.
 
 A fabric reset (``hresetn`` alone) returns the registers to their defaults.
 While the fabric domain is in reset, and until its synchronizer releases,
@@ -601,10 +601,13 @@ The outcomes that release 1.1 changed are listed below.
 Case                               Release 1.0                       Release 1.1
 =================================  ================================  ================================
 ``rst_n`` pulse under 0.5 ns with  the old copy may be taken again;  ``job_ready`` waits for a fresh
-no ``clk`` edge, copy in flight    ``job_ready`` about 6 ns after    copy; jobs use the last written
-                                   the pulse                         configuration
+no ``clk`` edge (at the rated      ``job_ready`` about 6 ns after    copy; jobs use the last written
+clocks), copy in flight            the pulse                         configuration
 Reset pulse rule                   each reset asserted across a      none; pulses from 50 ps
-                                   rising edge of its own clock
+                                   rising edge of its own clock,
+                                   and ``rst_n`` also across a
+                                   rising ``hclk`` edge at clocks
+                                   other than the rated ones
 Write in its data phase when       OKAY, write lost                  two-cycle ERROR, write not
 ``hresetn`` falls                                                    taken
 Read in its data phase when        OKAY, value from before the       unchanged
