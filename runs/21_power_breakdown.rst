@@ -67,7 +67,7 @@ u_ahb_regs                 444        45.0%         89.2%
 u_cost                     3,828      1.4%          28.1%
 u_predictor                4,468      0.9%          90.5%
 u_engine                   526        1.2%          97.1%
-u_rank, u_result           287        98.9, 99.7%  100%
+u_rank, u_result           287        98.9, 99.7%   100%
 =========================  =========  ============  ======================
 
 The memories' chip enables were high in 53.5% (orig), 31.2% (dsy), 7.9%

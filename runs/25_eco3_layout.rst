@@ -145,21 +145,21 @@ scripts/drc_coverage.py places all 23,087 markers inside memory outlines.
 Both items are now 'tool:' rows of signoff/pending for the ECO 3 column,
 as for the earlier columns.
 
-===========================================  ============  ============
-Figure                                       Release 1.3   Release 1.4
-===========================================  ============  ============
-Setup, worst, SS (ps)                        +25.4         +25.2
-Hold, worst, FF (ps)                         +7.1          +7.1
-Power, block; column (mW)                    49.56; 198.26 49.58; 198.31
-Column through the views, setup; hold (ps)   +93.1; +21.4  +87.6; +21.3
-Flat column hold, FF (ps)                    +8.4          +8.4
-``clk`` skew SS; TT; FF (ps)                 79.0; 56.9;   79.0; 56.9;
-                                             45.7          45.6
-``hclk`` insertion; skew, SS (ps)            136.8; 5.9    139.1; 8.3
-Mutants, block all; control (%)              90.0; 90.0    93.3; 90.0
-Synthesized cells                            69,190        68,966
-Placed logic cells, without fill             89,147        89,286
-===========================================  ============  ============
+===========================================  ==============  ===============
+Figure                                       Release 1.3     Release 1.4
+===========================================  ==============  ===============
+Setup, worst, SS (ps)                        +25.4           +25.2
+Hold, worst, FF (ps)                         +7.1            +7.1
+Power, block; column (mW)                    49.56; 198.26   49.58; 198.31
+Column through the views, setup; hold (ps)   +93.1; +21.4    +87.6; +21.3
+Flat column hold, FF (ps)                    +8.4            +8.4
+``clk`` skew SS; TT; FF (ps)                 79.0; 56.9;     79.0; 56.9;
+                                             45.7            45.6
+``hclk`` insertion; skew, SS (ps)            136.8; 5.9      139.1; 8.3
+Mutants, block all; control (%)              90.0; 90.0      93.3; 90.0
+Synthesized cells                            69,190          68,966
+Placed logic cells, without fill             89,147          89,286
+===========================================  ==============  ===============
 
 The block's surviving mutants are 11, 18, 90 and 110 (13 is now caught),
 and the column's 20, 23, 93, 97 and 107, as in release 1.3.
