@@ -600,7 +600,7 @@ Both are limits of the sign-off command and stand in signoff/pending with a
      - Stand-in
    * - ``drc``, rule M4.W.3
      - 23,087 markers (runs 10, 13 and 14, and every later column to run
-       25)
+       27)
      - Every marker lies inside a memory outline, on the memories' LEF shapes
        that the block's GDS carries. The block's own run takes the memories
        as black boxes.
@@ -608,7 +608,7 @@ Both are limits of the sign-off command and stand in signoff/pending with a
        draw or in three further seeds (run 12). The column's own checks of
        pins, seams and straps pass.
    * - ``electrical``, ``port_buffers``
-     - 1,226 ports (runs 10, 13 and 14, and every later column to run 25)
+     - 1,226 ports (runs 10, 13 and 14, and every later column to run 27)
      - The command sees no cell inside the block's timing view, so each
        column port seems to meet logic with no buffer.
      - Each column port joins exactly one block pin, which the column pin

@@ -54,6 +54,7 @@ Run     Stage reached              WNS         TNS        Hold    Overflow  DRC 
 25c     ECO 3 column, FAIL (tool)  +87.6       0          +21.3   0         n/a    0         130,069    25
 26      release 1.4, ECO 3 PASS    +25.2       0          +7.1    0         0      68,966    32,517     26
 26c     release 1.4, ECO 3 column  +87.6       0          +21.3   0         n/a    0         130,069    26
+27      ECO 3 column tool items    n/a         n/a        n/a     n/a       n/a    0         130,069    27
 ======  =========================  ==========  =========  ======  ========  =====  ========  =========  ======
 
 Area is the die area in um2, fixed from run 01 on (the column's is four
@@ -119,6 +120,10 @@ Run 26 is release 1.4 from a clean checkout of commit ``ee7171d``: the
 chain of ten layouts, both ECO 3 levels signed off with the record, the own
 checks, the hand-off and the release runs of both ECO 3 levels, with run
 25's figures.
+
+Run 27 ran the ECO 3 column's two 'tool:' items again, each alone, on
+release 1.4's column: the same 1,226 ports and 23,087 markers, every marker
+inside a memory outline.
 
 The pictures layout.png (the block) and column.png (the column) are
 generated from the GDS of each level by ``make pictures``, with
