@@ -58,6 +58,10 @@ validate_configurations() {
 }
 step "configurations" validate_configurations
 
+# Every committed document parses with no docutils warning, with the system
+# Python that .ci/run gives docutils
+step "documents" "${DOC_PYTHON:-/usr/bin/python3}" scripts/check_docs.py
+
 step "signoff $BLOCK" signoff run signoff/$BLOCK.toml --only "$SIGNOFF_GROUPS" -j "$THREADS" \
     --out $SIGNOFF_OUT/$BLOCK
 step "signoff $COLUMN" signoff run signoff/$COLUMN.toml --only "$COLUMN_GROUPS" -j "$THREADS" \
